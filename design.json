@@ -18,24 +18,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "vds_tb",
-    "files": ["model/vds_ref_pkg.sv", "tb/vds_tb.sv"],
+    "files": [
+      "model/vds_ref_pkg.sv",
+      "tb/vds_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=full",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=cases",
+      "+test=drain",
+      "+test=stray"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/vds_ref_pkg.sv",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/vds_func.sdc"]},
-  "goal": {"figure": "bench_uops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/vds_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -77,3 +77,9 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[31:2]"]
 reason = "AHB-Lite inputs that the slave does not need: bursts are taken beat by beat, protection and locking are ignored, SEQ and NONSEQ are treated alike, and CONTROL has two bits"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
