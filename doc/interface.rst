@@ -68,7 +68,7 @@ Steering
 
 A split op (``ren_wide`` high) becomes two entries: half 0 goes to cluster 0 and half 1 to cluster 1. It also takes the next pair number, in program order, starting from 0 after reset and wrapping from 255 to 0.
 
-A non-split op goes whole to one cluster. For each cluster, the block counts the op's sources that are held in that cluster, and the op goes to the cluster with the larger count. On a tie it goes to the cluster given by bit 0 of its destination register (``pdst[0]``).
+A non-split op goes whole to one cluster. For each cluster, the block counts the op's three source fields whose register is held in that cluster, and the op goes to the cluster with the larger count. A register named in two fields counts twice, and a register held in both clusters counts for both. On a tie it goes to the cluster given by bit 0 of its destination register (``pdst[0]``).
 
 Where a source is held is decided in program order over the whole op stream since the last core reset:
 
@@ -115,13 +115,15 @@ c*_cmp_pair     in    2 x 8     pair number of the completed half, port ``k`` at
 c*_cmp_fault    in    2         the completed half faulted
 =============== ===== ========= ======================================================================
 
-**Queue output.** Every valid slot in a cycle is one entry handed to the cluster at that cycle's rising edge, and there is no ready signal. The block holds a credit counter for each cluster. It resets to ``CLUSTER_CREDITS``, drops by one for each entry sent and rises by ``c*_credit`` each cycle. The block sends at most as many entries as it holds credits, and at most four a cycle. Entries leave each queue in the order in which they were written, which is program order. ``c*_q_valid`` and ``c*_q_data`` come straight from registers. ``c*_q_data`` slots whose valid bit is low carry no meaning.
+**Queue output.** Every valid slot in a cycle is one entry handed to the cluster at that cycle's rising edge, and there is no ready signal. The block holds a credit counter for each cluster. It resets to ``CLUSTER_CREDITS``. Each cycle it subtracts the entries sent, adds ``c*_credit`` and is then limited to ``CLUSTER_CREDITS``. The block sends at most as many entries as it holds credits, and at most four a cycle. Entries leave each queue in the order in which they were written, which is program order. ``c*_q_valid`` and ``c*_q_data`` come straight from registers. ``c*_q_data`` slots whose valid bit is low carry no meaning.
 
-A cluster returns one credit for each entry that it has taken and released, never more. Credits that would take the counter above ``CLUSTER_CREDITS`` are dropped.
+A cluster returns one credit for each entry that it has taken and released, never more. Credits beyond the limit are dropped.
 
 **Completions.** A completion on ``c0_cmp_*`` finishes half 0 of pair ``c0_cmp_pair``, and one on ``c1_cmp_*`` finishes half 1. A pair is finished when both halves have completed, in either order and in any cycles. The two ports of a cluster are equal, and completions may come in any order of pairs.
 
-A completion is a stray and is ignored when its pair is not allocated (never sent, or already reported), or when that half of the pair has already completed. Strays are counted in ``COUNT_STRAY``. When both ports of one cluster name the same half in one cycle, the half completes once, and whether the second is counted as a stray is not specified.
+A completion is a stray and is ignored when its pair is not allocated (never sent, or already reported), or when that half of the pair has already completed. Strays are counted in ``COUNT_STRAY``. When both ports of one cluster name the same half in one cycle, the completion on port 0 completes the half and the one on port 1 is a stray, so its fault bit is ignored.
+
+A completion is judged when it reaches the scoreboard, two cycles after it is sampled. A repeated completion that arrives after its pair number has been allocated again cannot be told from a real one, so a cluster must never repeat a completion. The stray count exists to find such faults.
 
 ROB report interface (north edge)
 ---------------------------------
@@ -141,8 +143,8 @@ Latency
 
 These figures hold when nothing waits ahead of the op. They count rising edges of ``clk``.
 
-- A group transferred at edge ``t`` is written into the queues by edge ``t + 6``, and its entries appear on ``c*_q_*`` after edge ``t + 8`` at the latest, when the queue was empty and credits are held.
-- When the last half of a pair completes at edge ``t``, and no older pair is waiting, the pair appears on ``rob_*`` after edge ``t + 6`` at the latest.
+- A group transferred at edge ``t`` is written into the queue banks at edge ``t + 6``, and its entries appear on ``c*_q_*`` after edge ``t + 7``, when the queue was empty and credits are held. The bench allows up to ``t + 8``.
+- When the last half of a pair completes at edge ``t``, and no older pair is waiting, the pair appears on ``rob_*`` after edge ``t + 3``. The requirement, and the bench, allow up to ``t + 6``.
 - After a core reset ends, ``ren_ready`` rises within 4 cycles.
 
 Throughput
@@ -155,7 +157,7 @@ Completions bound split traffic. Each cluster has two completion ports and the b
 Core reset
 ----------
 
-While the core domain is in reset, ``ren_ready``, ``c*_q_valid`` and ``rob_valid`` are low, and credits and completions are ignored. Every op, queue entry and pair held inside is dropped, and the pair numbers start again from 0.
+While the core domain is in reset, ``ren_ready``, ``c*_q_valid`` and ``rob_valid`` are low, and credits and completions are ignored. The internal reset follows ``rst_n`` by three cycles, so ``ren_ready`` is low from the fourth rising edge at which ``rst_n`` is sampled low, and a group transferred at one of the first three of those edges is dropped with the rest. Rename is in reset at the same time and sends nothing that it expects to keep. With ``test_mode`` high the core domain enters and leaves reset within one cycle of ``rst_n``. Every op, queue entry and pair held inside is dropped, and the pair numbers start again from 0.
 
 A core reset is applied to rename, both clusters and the ROB together. The clusters must treat every entry that they hold as gone, since their credit counters restart at ``CLUSTER_CREDITS``.
 
@@ -230,9 +232,9 @@ STATUS bit 0, CORE_RESET, is 1 while the core domain is in reset, as seen throug
 
 Each CONTROL bit reaches the core domain through its own synchronizer, two to three ``clk`` cycles after the write's data phase. The core treats the bits as static settings, so a change affects some cycles later than the write, and the bits are never combined across a crossing.
 
-**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 8 in one cycle) in the cycle in which it happens. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
+**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) one cycle after it happens. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
 
-**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. A read usually takes 4 to 6 ``hclk`` cycles.
+**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. A counter read has 4 wait states, and up to 6 straight after another counter read. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
 
 The snapshot register has no reset and loads only when the core sees a new request. A core reset during a read therefore never changes the data that the slave returns. A read that is waiting when the slave sees the core go into reset ends with ERROR, and a read that has already seen the acknowledge ends OKAY with the counter's value from before the reset.
 
@@ -261,11 +263,11 @@ Case                                                            Outcome
 Two ops of one group with the same destination                  the younger one's location stands
 A source equal to an older same-group op's destination          the older op's location is used (both clusters for a split op)
 Source or destination 0, or at or above ``LOC_ENTRIES``         counts in neither cluster; the destination is not recorded
-Two completions for one half, in one cycle or in two            the half completes once; the later one is a stray
+Two completions for one half, in one cycle or in two            the half completes once; port 1, or the later one, is a stray
 A completion for a pair that is free or already reported        ignored, counted as a stray
 A completion in the same cycle as that pair's report            cannot happen for a valid completion; a stray is ignored
 Credits above ``CLUSTER_CREDITS``                               dropped
-Queue bank read and write of one row                            never happens: a queue entry is reused only two cycles after it was sent
+Queue bank read and write of one row                            the bank is not read at that edge; the entry comes from a copy of the write register
 Pair bank head read in the same cycle as a write to that row    the read data are unknown and unused; the report waits for both halves
 Counter event in the cycle of a clear                           the clear wins and the event is lost
 Control write while a counter read waits                        cannot happen on AHB-Lite: the read holds the bus

@@ -39,11 +39,11 @@ R      north            t       group captured in the skid buffer, wide ops mark
 L      centre           t+1     12 location reads, same-group source/destination matches
 S      centre           t+2     previous-group bypass, steering chain over the four slots, location writes
 A      centre           t+3     admit the longest oldest-first prefix that fits, assign entries and pairs
-M      centre to edges  t+4     slot-to-bank selection, registered beside the banks
-W      edges and north  t+5     macro writes
+M      centre           t+4     slot-to-bank selection into bank-ordered words
+W      edges and north  t+5     words registered beside the banks; the macros write at ``t+6``
 ====== ================ ======= ===========================================================================
 
-The requirement allows six cycles from the transfer to the queue write, so the write at edge ``t+5`` leaves one spare cycle. We spend it on M, because the words have to cross up to 80 um to the bank columns after the selection.
+The requirement allows six cycles from the transfer to the queue write, and the macros write at edge ``t+6``. We spend the spare cycle on the wire, because the bank-ordered words have to cross up to 80 um from the M register to the W registers beside the bank columns.
 
 **L.** The table is read at all twelve sources of the group in the skid buffer's head. In the same cycle each source is compared with the destinations of the older slots of its group, so S only has to select.
 
@@ -55,9 +55,9 @@ Entries sent to the clusters and pairs reported come back to A as registered cou
 
 **M and W.** Queue entry ``i`` lives in bank ``i mod 4``, row ``i div 4``, so four consecutive entries always use four different banks. Pair ``p`` lives in pair bank ``p mod 4``, row ``p div 4``. The M register in the centre holds bank-ordered words, and the W registers beside the banks drive the macro pins.
 
-**Queue read.** A queue reads the four banks at its head window every cycle, rotates the words into slot order and loads the output registers. An entry written at one edge is read from the next edge on. A queue bank never reads the row that it is writing, because an entry is reused only after A has seen it sent two cycles earlier.
+**Queue read.** A queue reads the four banks at its head window every cycle, rotates the words into slot order and loads the output registers. A bank is not read at an edge at which it writes the addressed row. That entry is taken from a copy of the W register instead, so an entry written at edge ``w`` can leave at edge ``w+1``. The two possible read rows of each bank come from flops, and the send count only selects between them. The credit counter sits at the cluster's edge, because the 560 ps input budget leaves little time for wire.
 
-**Pair report.** Completions are registered at the west and east edges, registered again beside the scoreboard, and then set the done bits. The head rows of the pair banks are read every cycle, before their done bits are known. A pair whose halves are both done is loaded into the report register with its bank data. A completion reaches ``rob_*`` within six cycles (edge register, intake register, done bit, head check with the bank read, report register).
+**Pair report.** Completions are registered at the west and east edges, registered again beside the scoreboard, and then set the done bits. The head rows of the pair banks are read every cycle, before their done bits are known. A pair whose halves are both done is loaded into the report register with its bank data. A completion at edge ``t`` sets its done bit at ``t+2`` and, with no older pair waiting, reaches ``rob_*`` after edge ``t+3``, well inside the six cycles allowed. A pair becomes allocated at the edge at which its ROB word is written into the bank, one cycle after the M register, so a report never uses a read that met a write. Each pair decodes its own set and clear terms, so no multiplexer sits in front of the 1,024 state bits.
 
 Unit boundaries
 ---------------
@@ -75,9 +75,9 @@ From                 To                        Width Signal
 ``vds_bank_map``     ``vds_pair_sb``           4x6   ``pw_row``: row in pair bank ``b``
 ``vds_bank_map``     ``vds_pair_sb``           4x64  ``pw_data``: ROB word
 ``vds_pair_sb``      ``vds_alloc``             2     ``reported``: pairs reported at the previous edge (registered)
-``vds_intake``       ``vds_perf``              1+3+3 groups, ops and split ops taken at this edge
+``vds_intake``       ``vds_perf``              1+3+3 groups, ops and split ops taken at the previous edge (registered)
 ``vds_bank_map``     ``vds_perf``              3+3   queue 0 and queue 1 entries in the M register
-``vds_alloc``        ``vds_perf``              1     ops held in A this cycle are not all admitted
+``vds_alloc``        ``vds_perf``              1     ops held in A in the previous cycle were not all admitted (registered)
 ``vds_pair_sb``      ``vds_perf``              2+3   pairs reported, stray completions
 ``vds_ahb_regs``     ``vds_perf``              1+1   ``COUNT_EN``, ``COUNT_CLEAR`` (``hclk`` registers, synchronized in ``vds_perf``)
 ``vds_ahb_regs``     ``vds_perf``              1+3   counter read request (``hclk`` register) and counter index (held while the request is high)
