@@ -9,14 +9,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # TEST CONTROL
-# Sign-off sets SIGNOFF_MODE and holds both pins in functional mode. The flow reads this file without it and
-# leaves them free, so that shift paths and the clock gates' test enables are also timed and repaired.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # scan shift off
-    set_case_analysis 0 [get_ports scan_en]
-    # reset pipeline in use
-    set_case_analysis 0 [get_ports test_mode]
-}
+# Scan shift runs at 100 MHz only and capture is not at speed, so both pins are held here. Shift paths
+# and the clock gates' test enables are timed and hold-repaired with vds_shift.sdc.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -72,7 +68,7 @@ set_input_delay {*}$ahb -min 0 [get_ports hresetn]
 
 # SCAN PORTS
 # Chains 0 to 14 run on clk and chain 15 on hclk, each at half its clock period. scan_en and test_mode
-# take the same budget on clk, which only the flow sees, since sign-off holds both pins.
+# take the same budget on clk, although case analysis holds both in this mode.
 set core_chain_inputs {}
 set core_chain_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {

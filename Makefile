@@ -1,0 +1,96 @@
+include flow/settings.mk
+-include model/murphi/model.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/vds
+TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' $(DESIGN_JSON))
+
+export THREADS TOP RTL_FILES SDC_FILES PRIMARY_TAG
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SYNTH_LIBS FLOP_LIBS SLOW_LIBS FAST_LIBS RC_TCL
+export DONT_USE_CELLS TIE_HIGH TIE_LOW TAP_CELL SITE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE MACRO_HALO PAIR_CHANNEL PAIR_ROW_CENTRE HOLD_ROOM HOLD_ROOM_DENSITY
+export PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT MACRO_NAMES
+export YOSYS_MAX_THREADS := $(THREADS)
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all synth floorplan pdn place ci-flow model bench clean-flow FORCE
+all: place
+
+# STAGE INPUTS
+# A stage reruns when the hash of its input files and settings changes, whatever their dates
+synth_inputs := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+synth_settings := THREADS TOP VT_LIST SYNTH_LIBS MACRO_LIBS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW
+
+floorplan_inputs := $(BUILD)/synth/$(TOP)_synth.v flow/common.tcl flow/floorplan.tcl flow/pin_order.tcl flow/scan_swap.tcl
+floorplan_settings := THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE TAP_CELL TIE_LOW SITE MACRO_HALO PAIR_CHANNEL PAIR_ROW_CENTRE HOLD_ROOM HOLD_ROOM_DENSITY
+
+pdn_inputs := $(BUILD)/floorplan/$(TOP)_floorplan.odb flow/common.tcl flow/pdn.tcl
+pdn_settings := THREADS MACRO_NAMES
+
+place_inputs := $(BUILD)/pdn/$(TOP)_pdn.odb $(SDC_FILES) flow/common.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
+place_settings := THREADS SLOW_LIBS FAST_LIBS RC_TCL DONT_USE_CELLS TIE_HIGH TIE_LOW PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ $(foreach v,$($(1)_settings),echo '$(v) = $($(v))';) sha256sum $($(1)_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call write_stamp,synth)
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP)_synth.v FORCE
+	$(call write_stamp,floorplan)
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP)_floorplan.odb FORCE
+	$(call write_stamp,pdn)
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP)_pdn.odb FORCE
+	$(call write_stamp,place)
+
+# STAGES
+timed = /usr/bin/time -f '%e s wall, %M kB peak' -o $(@D)/runtime.txt
+openroad_stage = STAGE_DIR=$(@D) BUILD_DIR=$(BUILD) $(timed) openroad -no_init -no_splash -exit \
+	-threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
+
+$(BUILD)/synth/$(TOP)_synth.v: $(BUILD)/synth/inputs.sha
+	STAGE_DIR=$(@D) $(timed) yosys -c flow/synth.tcl 2>&1 | tee $(@D)/synth.log > /dev/null
+	@tail -n 4 $(@D)/units.rpt
+
+$(BUILD)/floorplan/$(TOP)_floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/pdn/$(TOP)_pdn.odb: $(BUILD)/pdn/inputs.sha
+	$(call openroad_stage,pdn)
+
+$(BUILD)/place/$(TOP)_place.odb: $(BUILD)/place/inputs.sha
+	$(call openroad_stage,place)
+
+synth: $(BUILD)/synth/$(TOP)_synth.v
+floorplan: $(BUILD)/floorplan/$(TOP)_floorplan.odb
+pdn: $(BUILD)/pdn/$(TOP)_pdn.odb
+place: $(BUILD)/place/$(TOP)_place.odb
+
+# CHECKS
+ci-flow: place
+	@cat $(BUILD)/place/summary.rpt
+	@for stage in synth floorplan pdn place; do printf '%-10s %s\n' $$stage "$$(cat $(BUILD)/$$stage/runtime.txt)"; done
+
+# The model's own rules come from its fragment
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model/murphi/model.mk is missing, so there is no model to build"; exit 1
+endif
+
+bench:
+	signoff run signoff/vds.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,68 @@
+# THREADS
+# Placement and repair give the same result only at the same thread count
+THREADS ?= 8
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+MACRO_NAMES := fakeregfile_32x46 fakeregfile_64x64
+MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
+MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+# THRESHOLD VOLTAGES
+# The first Vt gives the flops, ties and taps. SLVT LEF is loaded from the floorplan on, so that a
+# later repair can swap to it without a new database.
+VT_LIST := LVT RVT
+REPAIR_VT_LIST := LVT RVT
+LEF_VT_LIST := LVT RVT SLVT
+SLVT_LIMIT_PCT := 28
+
+vt_tag = $(patsubst %VT,%,$(1))
+cell_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+corner_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+
+PRIMARY_TAG := $(call vt_tag,$(firstword $(VT_LIST)))
+CELL_LEFS := $(call cell_lefs,$(LEF_VT_LIST))
+SYNTH_LIBS := $(call corner_libs,$(VT_LIST),SS)
+FLOP_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_LIST))_SS_nldm_220123.lib
+SLOW_LIBS := $(call corner_libs,$(REPAIR_VT_LIST),SS) $(MACRO_LIBS)
+FAST_LIBS := $(call corner_libs,$(REPAIR_VT_LIST),FF) $(MACRO_LIBS)
+
+# CELLS
+# The platform's list, plus DFFHQx4 (no scan twin), the flops with asynchronous set or reset, the
+# falling-edge flops and the latches, so that every flop maps to a DFFHQN
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL*
+TIE_HIGH := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+TIE_LOW := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+SITE := asap7sc7p5t
+
+# SYNTHESIS
+CLOCK_PERIOD_PS := 1250
+ABC_DRIVER := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+ABC_LOAD_FF := 3.898
+
+# FLOORPLAN
+# Core outline in um, 1.6 to 1 with the long edge north, sized for 46 % utilisation by the first
+# placement (8,051 um2 of cells, taps and macros), and the ring left for the pins
+CORE_WIDTH := 167.6
+CORE_HEIGHT := 104.8
+CORE_MARGIN := 4
+TAP_DISTANCE := 25
+MACRO_HALO := 2.0
+PAIR_CHANNEL := 10.0
+PAIR_ROW_CENTRE := 0.62
+HOLD_ROOM := 5.0
+HOLD_ROOM_DENSITY := 50
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+SCAN_CHAINS := 16
