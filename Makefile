@@ -1,5 +1,6 @@
 include flow/settings.mk
 -include model/murphi/model.mk
+-include mk/checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
