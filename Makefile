@@ -1,6 +1,7 @@
 include flow/settings.mk
 -include model/murphi/model.mk
 -include mk/checks.mk
+-include mk/ci.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c

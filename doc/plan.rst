@@ -121,3 +121,62 @@ Scan
 ----
 
 Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, and no chain mixes clocks or ends on a synchronizer's first stage. They are stitched by location after global placement by our own odb script, since ``scan_replace`` does not work on ASAP7. ``scan_en`` drives every clock gate's test enable.
+
+Size
+----
+
+The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database holds 44,037 cells, 2,496 taps and 12 macros, 46,545 instances in all.
+
+The clock trees and hold repair still have to come. On this kit they have added 3 to 7% elsewhere, mostly hold buffers on the macro inputs and the scan paths, which brings the block to between 48,000 and 50,000 instances. One table entry costs about 45 mapped cells, so 256 entries would add about 1,500 cells and 160 would remove about 2,900. We keep the planned 224 entries, which lands nearest 50,000 once the tree and repair are in, and check the figure again on the routed database.
+
+Floorplan
+---------
+
+The core is 167.56 x 104.76 um (1.6 to 1, long edge north), inside a 3.78 um ring that holds the pins, so the die is 175.12 x 112.32 um. The core is a whole number of sites and rows. At the first placement the cells, taps and macros cover 8,075 um2 of the 17,554 um2 core, which is 46.0%.
+
+- West: the four queue banks of cluster 0 stand in one column flush with the west core edge, bank 0 at the top, mirrored so that their M4 pins face the centre. The W registers, read rotation, output registers and credit counter of queue 0 sit between the column and the centre.
+- East: the mirror image for cluster 1, with the banks unmirrored.
+- North: the four pair banks stand in a row flush with the north core edge, centred at 0.62 of the core width under the ROB pins. They are placed in mirrored pairs, so that each pair's facing pin edges share one 10 um channel. The scoreboard sits below them.
+- Centre: location table, steering, admission and bank map. The skid buffer sits under the rename pins.
+- South: AHB slave, control register, synchronizers and counters.
+
+Every bank starts on a row where its pins land on M4 tracks. Each macro has a 2 um halo, and the mouths of the bank channels have partial blockages during global placement, to keep room for about five hold buffers on each macro input.
+
+The pins are placed by one script (``flow/pin_order.tcl``) that gives the order along each edge. Integration of the neighbouring blocks reads the same script.
+
+======= ===== ================================== ============================================
+Edge    Pins  Interfaces                         Layers
+======= ===== ================================== ============================================
+north   509   rename (377), ROB report (132)     M5 and M7; M7 only over the pair banks
+west    211   cluster 0                          M4 and M6; M6 only alongside the bank column
+east    211   cluster 1                          M4 and M6; M6 only alongside the bank column
+south   132   AHB-Lite (94), clocks, resets, scan M5 and M7, clocks at the centre
+======= ===== ================================== ============================================
+
+Timing budget
+-------------
+
+At SS the period of 1,250 ps loses 40 ps to uncertainty, about 5% of each path to the OCV derate, and about 60 ps to clock-to-output and setup of the flops, which leaves about 1,080 ps of logic and wire per stage. A macro read costs 218 ps plus its 10% derate, and its setup 50 ps.
+
+========================= ================= ================================================
+Path                      Slack before place Slack after placement (SS, ideal clock)
+========================= ================= ================================================
+S chain into the table    +269 ps           +13.8 ps (wire to the 446 table flops)
+Admission loop in A       +295 ps           positive, not among the worst 5
+L table reads             +529 ps           positive
+Cluster credit input      +126 ps           positive (560 ps of the period is outside)
+========================= ================= ================================================
+
+The slack before placement comes from a synthesis with ideal wires. The placed figures are in runs/.
+
+Clock plan
+----------
+
+Both clock pins sit at the south centre. Each tree runs as a trunk on upper layers with large drivers and a double-spacing rule to the die centre, and spreads from there. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The macros' clock pins are hung on the register tree after it is built, so that they are balanced with the flops, and no useful skew is planned. The aim is 300 ps of insertion and 60 ps of skew at every sink.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (1.6 um straps at 5.4 and 10.8 um pitch), whose M9 straps are the block's supply pins. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge.
+
+The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.51% on VDD and 1.04% on VSS at SS with default activity. Sign-off measures the drop again with the workload's activity.
