@@ -200,21 +200,21 @@ While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and ``ahb_hresp
 Registers
 ---------
 
-============ ========= ====== ============ =====================================================
-Offset       Name      Access Reset        Description
-============ ========= ====== ============ =====================================================
-0x000        INFO      RO     see below    block parameters
-0x004        CONTROL   RW     0x0000_0001  control bits, held in the ``hclk`` domain
-0x008        STATUS    RO     see below    block state
-0x040        COUNT_GROUPS     RO  0        groups taken from rename
-0x044        COUNT_UOPS       RO  0        ops taken from rename
-0x048        COUNT_SPLITS     RO  0        split ops taken from rename
-0x04C        COUNT_Q0_WRITES  RO  0        entries written into queue 0
-0x050        COUNT_Q1_WRITES  RO  0        entries written into queue 1
-0x054        COUNT_STALLS     RO  0        cycles in which ops wait for queue entries or pairs
-0x058        COUNT_PAIRS      RO  0        pairs reported to the ROB
-0x05C        COUNT_STRAY      RO  0        stray completions
-============ ========= ====== ============ =====================================================
+======== ================= ======= ============ ====================================================
+Offset   Name              Access  Reset        Description
+======== ================= ======= ============ ====================================================
+0x000    INFO              RO      see below    block parameters
+0x004    CONTROL           RW      0x0000_0001  control bits, held in the ``hclk`` domain
+0x008    STATUS            RO      see below    block state
+0x040    COUNT_GROUPS      RO      0            groups taken from rename
+0x044    COUNT_UOPS        RO      0            ops taken from rename
+0x048    COUNT_SPLITS      RO      0            split ops taken from rename
+0x04C    COUNT_Q0_WRITES   RO      0            entries written into queue 0
+0x050    COUNT_Q1_WRITES   RO      0            entries written into queue 1
+0x054    COUNT_STALLS      RO      0            cycles in which ops wait for queue entries or pairs
+0x058    COUNT_PAIRS       RO      0            pairs reported to the ROB
+0x05C    COUNT_STRAY       RO      0            stray completions
+======== ================= ======= ============ ====================================================
 
 INFO reads ``LOC_ENTRIES`` in bits 8 to 0 and ``CLUSTER_CREDITS`` in bits 23 to 16. Other bits read 0.
 

@@ -88,12 +88,12 @@ From                 To                        Width Signal
 Memories
 --------
 
-================================ ===== ====================================================== ==========================
-Macro                            Count Use                                                    Place
-================================ ===== ====================================================== ==========================
-``fakeregfile_32x46`` (6.08 x 16.8 um, 1R1W) 8 queue banks, four a cluster, one payload a row  west and east columns
-``fakeregfile_64x64`` (8.36 x 28 um, 1R1W)   4 ROB word of 256 pairs                           row at the north centre
-================================ ===== ====================================================== ==========================
+====================== =============== ====== =============================================== ========================
+Macro (1R1W)           Size            Count  Use                                             Place
+====================== =============== ====== =============================================== ========================
+``fakeregfile_32x46``  6.08 x 16.8 um  8      queue banks, four a cluster, one payload a row  west and east columns
+``fakeregfile_64x64``  8.36 x 28 um    4      ROB words of 256 pairs                          row at the north centre
+====================== =============== ====== =============================================== ========================
 
 Both macros have typical Liberty only, so their paths carry a 10% derate and every figure that rests on them is an estimate. The kit's Verilog models have a port list that does not match the LEF and OR each write into the old row, so we use our own models (``macros/``) with the LEF's pins. A read of the row that is being written returns X. The wrappers tie the write masks high and both clock pins to ``clk``.
 
@@ -125,14 +125,14 @@ Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are o
 Size
 ----
 
-The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database holds 44,037 cells, 2,496 taps and 12 macros, 46,545 instances in all.
+The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database of run place2 holds 43,646 cells, 2,496 taps and 12 macros, 46,154 instances in all.
 
 The clock trees and hold repair still have to come. On this kit they have added 3 to 7% elsewhere, mostly hold buffers on the macro inputs and the scan paths, which brings the block to between 48,000 and 50,000 instances. One table entry costs about 45 mapped cells, so 256 entries would add about 1,500 cells and 160 would remove about 2,900. We keep the planned 224 entries, which lands nearest 50,000 once the tree and repair are in, and check the figure again on the routed database.
 
 Floorplan
 ---------
 
-The core is 167.56 x 104.76 um (1.6 to 1, long edge north), inside a 3.78 um ring that holds the pins, so the die is 175.12 x 112.32 um. The core is a whole number of sites and rows. At the first placement the cells, taps and macros cover 8,075 um2 of the 17,554 um2 core, which is 46.0%.
+The core is 167.56 x 104.76 um (1.6 to 1, long edge north), inside a 3.78 um ring that holds the pins, so the die is 175.12 x 112.32 um. The core is a whole number of sites and rows. The outline was sized so that the first placement's cells, taps and macros covered 46.0% of the 17,554 um2 core. Run place2 covers 45.4%, and the clock tree and hold repair will add about a point.
 
 - West: the four queue banks of cluster 0 stand in one column flush with the west core edge, bank 0 at the top, mirrored so that their M4 pins face the centre. The W registers, read rotation, output registers and credit counter of queue 0 sit between the column and the centre.
 - East: the mirror image for cluster 1, with the banks unmirrored.
@@ -144,28 +144,29 @@ Every bank starts on a row where its pins land on M4 tracks. Each macro has a 2 
 
 The pins are placed by one script (``flow/pin_order.tcl``) that gives the order along each edge. Integration of the neighbouring blocks reads the same script.
 
-======= ===== ================================== ============================================
-Edge    Pins  Interfaces                         Layers
-======= ===== ================================== ============================================
-north   509   rename (377), ROB report (132)     M5 and M7; M7 only over the pair banks
-west    211   cluster 0                          M4 and M6; M6 only alongside the bank column
-east    211   cluster 1                          M4 and M6; M6 only alongside the bank column
-south   132   AHB-Lite (94), clocks, resets, scan M5 and M7, clocks at the centre
-======= ===== ================================== ============================================
+======= ===== ===================================== ============================================
+Edge    Pins  Interfaces                            Layers
+======= ===== ===================================== ============================================
+north   509   rename (377), ROB report (132)        M5 and M7; M7 only over the pair banks
+west    211   cluster 0                             M4 and M6; M6 only alongside the bank column
+east    211   cluster 1                             M4 and M6; M6 only alongside the bank column
+south   132   AHB-Lite (94), clocks, resets, scan   M5 and M7, clocks at the centre
+======= ===== ===================================== ============================================
 
 Timing budget
 -------------
 
 At SS the period of 1,250 ps loses 40 ps to uncertainty, about 5% of each path to the OCV derate, and about 60 ps to clock-to-output and setup of the flops, which leaves about 1,080 ps of logic and wire per stage. A macro read costs 218 ps plus its 10% derate, and its setup 50 ps.
 
-========================= ================= ================================================
-Path                      Slack before place Slack after placement (SS, ideal clock)
-========================= ================= ================================================
-S chain into the table    +269 ps           +13.8 ps (wire to the 446 table flops)
-Admission loop in A       +295 ps           positive, not among the worst 5
-L table reads             +529 ps           positive
-Cluster credit input      +126 ps           positive (560 ps of the period is outside)
-========================= ================= ================================================
+========================== ============== ==========================================
+Path                       Before place   After placement (run place2, SS, ideal clock)
+========================== ============== ==========================================
+Stray count in scoreboard  not timed      +8.5 ps
+S chain into the table     +269 ps        +34.7 ps (wire to the 446 table flops)
+Admission loop in A        +295 ps        positive, not among the worst five
+L table reads              +529 ps        positive
+Cluster credit input       +126 ps        positive (560 ps of the period is outside)
+========================== ============== ==========================================
 
 The slack before placement comes from a synthesis with ideal wires. The placed figures are in runs/.
 

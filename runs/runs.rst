@@ -1,0 +1,13 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are setup on ``clk`` at SS with 5% derates and 40 ps uncertainty, hold is on ``clk`` at FF with 8 ps. Before the clock tree both use ideal clocks and estimated wires. Area is the placed standard-cell area without taps and macros.
+
+====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
+Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC       Area um2  Record
+====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
+place1 6596711\* placement    -993.8     -2,720,049 -11.6      0          not run   6,322     place1.rst (scan_en left free in the flow)
+place2 6596711   placement    +8.5       0          -11.6      0          not run   6,219     place2.rst
+====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
+
+\* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
