@@ -121,9 +121,9 @@ A cluster returns one credit for each entry that it has taken and released, neve
 
 **Completions.** A completion on ``c0_cmp_*`` finishes half 0 of pair ``c0_cmp_pair``, and one on ``c1_cmp_*`` finishes half 1. A pair is finished when both halves have completed, in either order and in any cycles. The two ports of a cluster are equal, and completions may come in any order of pairs.
 
-A completion is a stray and is ignored when its pair is not allocated (never sent, or already reported), or when that half of the pair has already completed. Strays are counted in ``COUNT_STRAY``. When both ports of one cluster name the same half in one cycle, the completion on port 0 completes the half and the one on port 1 is a stray, so its fault bit is ignored.
+A cluster must send a completion only for a half that it has received. A completion is a stray and is ignored when, in the cycle in which it reaches the scoreboard two cycles after the port, its pair is not allocated (not yet written, or already reported), or that half has already completed. Strays are counted in ``COUNT_STRAY``. When both ports of one cluster name the same half in one cycle, the completion on port 0 completes the half and the one on port 1 is a stray, so its fault bit is ignored.
 
-A completion is judged when it reaches the scoreboard, two cycles after it is sampled. A repeated completion that arrives after its pair number has been allocated again cannot be told from a real one, so a cluster must never repeat a completion. The stray count exists to find such faults.
+A pair is allocated at the edge at which its ROB word is written, which is at least two cycles before its halves can leave the queues. A completion for a half that the cluster has not yet received, sent around that edge, can therefore complete the half of the new pair, and a repeated completion that arrives after the pair number has been allocated again cannot be told from a real one. A cluster may repeat a completion only until the pair's report is on ``rob_*``. The stray count exists to find such faults of a cluster.
 
 ROB report interface (north edge)
 ---------------------------------
@@ -238,7 +238,7 @@ Each CONTROL bit reaches the core domain through its own synchronizer, two to th
 
 The snapshot register has no reset and loads only when the core sees a new request. A core reset during a read therefore never changes the data that the slave returns. A read that is waiting when the slave sees the core go into reset ends with ERROR, and a read that has already seen the acknowledge ends OKAY with the counter's value from before the reset.
 
-Because AHB-Lite has one master and the slave holds ``ahb_hreadyout`` low for the whole read, no other access to the slave can meet a pending counter read. An AHB reset during a read drops it, and the next counter read waits until the core has dropped the old acknowledge.
+Because AHB-Lite has one master and the slave holds ``ahb_hreadyout`` low for the whole read, no other access to the slave can meet a pending counter read. An AHB reset during a read drops it. Because ``hresetn`` lasts at least 4 ``hclk`` cycles, the core has dropped the old acknowledge before the slave takes another transfer.
 
 Scan and test
 -------------
@@ -264,7 +264,7 @@ Two ops of one group with the same destination                  the younger one'
 A source equal to an older same-group op's destination          the older op's location is used (both clusters for a split op)
 Source or destination 0, or at or above ``LOC_ENTRIES``         counts in neither cluster; the destination is not recorded
 Two completions for one half, in one cycle or in two            the half completes once; port 1, or the later one, is a stray
-A completion for a pair that is free or already reported        ignored, counted as a stray
+A completion for a pair that is free when it reaches the board   ignored, counted as a stray
 A completion in the same cycle as that pair's report            cannot happen for a valid completion; a stray is ignored
 Credits above ``CLUSTER_CREDITS``                               dropped
 Queue bank read and write of one row                            the bank is not read at that edge; the entry comes from a copy of the write register

@@ -47,7 +47,9 @@ The requirement allows six cycles from the transfer to the queue write, and the 
 
 **L.** The table is read at all twelve sources of the group in the skid buffer's head. In the same cycle each source is compared with the destinations of the older slots of its group, so S only has to select.
 
-**S.** The group one ahead writes its destinations into the table at the edge that ends its S cycle, which is the same edge at which this group's L reads are registered. Those reads miss the write, so S replaces a source's location with the location that the group one ahead gave it, when their numbers match. Inside the group the choices are chained through the four slots: slot ``i`` sees the locations that slots ``0`` to ``i-1`` just gave their destinations. While S is stalled, the group in L must also see the table writes of the group in S when they happen, so the L reads are repeated, or bypassed, until L moves on. The choice therefore depends on the op stream alone.
+**S.** The group one ahead writes its destinations into the table at the edge that ends its S cycle, which is the same edge at which this group's L reads are registered. Those reads miss the write, so S replaces a source's location with the location that the group one ahead gave it, when their numbers match. Inside the group the choices are chained through the four slots: slot ``i`` sees the locations that slots ``0`` to ``i-1`` just gave their destinations. The choice therefore depends on the op stream alone, not on stalls.
+
+**S to A.** A holds one group. The next group waits in a one-group S-to-A buffer and passes straight through it when A empties in the same cycle. S stalls only while that buffer is full. S writes the table at the edge at which its group leaves S, which is the edge at which L registers its reads, so a bypass from the one group ahead is enough and the reads need not be repeated.
 
 **A.** Each op needs an entry in queue 0, queue 1, both queues and a pair, or none of these. A forms prefix sums of the needs over the four slots, compares each with the free counts (queue 0 free, queue 1 free, pair free), and admits the longest prefix that fits all three. Ops that are not admitted stay in A and are tried again in the next cycle ahead of the next group. A also assigns each admitted entry its queue position (tail plus prefix) and each split op its pair number.
 
