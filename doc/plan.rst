@@ -183,3 +183,28 @@ Power grid
 Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (1.6 um straps at 5.4 and 10.8 um pitch), whose M9 straps are the block's supply pins. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge.
 
 The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.51% on VDD and 1.04% on VSS at SS with default activity. Sign-off measures the drop again with the workload's activity.
+
+Protocol models
+---------------
+
+Two Murphi models (``model/murphi``, ``make model``, rumur on 4 threads) check the link rules and the centre pipeline at the smallest sizes at which requests collide. Both ran clean in about 1.5 minutes together.
+
+=========================== ====================================================================== ===========
+Model                       Contents                                                               States
+=========================== ====================================================================== ===========
+``vds_link``, data links    rename valid and ready (two slots), queue 0 with its credits, pair       1,588,152
+                            links with duplicate and stray completions, in-order reports, each
+                            reset alone
+``vds_link``, counter read  four-phase handshake across the clocks, snapshot without reset,           2,852
+                            ERROR on a core reset, each reset alone
+``vds_pipeline``            L, S and A cycle by cycle with the table, the one-group bypass, the      729,330
+                            same-group chain, the S-to-A buffer and the returns two cycles late
+=========================== ====================================================================== ===========
+
+They check ownership (no entry or pair given twice, credits conserved), data (a counter read returns a value that the counter held during the read, a report carries its own pair), order (queue order, report order, steering against the program-order table) and deadlock (every op reaches its cluster and every finished pair is reported once rename stops and the clusters drain).
+
+The models leave out the following, to stay under five minutes: groups that mix split and non-split ops in the link model, queue 1 and ``rob_fault``, the counters' values, chain order across more than two slots, and the reset widths in cycles (a reset is held until every stage has acted on it). In the pair links only one port of each cluster carries duplicates and strays. The data links and the counter read meet only at the resets, so they are checked apart.
+
+The link model found one fault in the rules as first written. A cluster that sends a completion for a half it has not yet received, while that pair number is being allocated, completes the half of the new pair. No design can tell such a completion from a real one, so the rule is now the cluster's (interface.rst, "Cluster interfaces"), and strays are judged when they reach the scoreboard.
+
+Where the documents were silent the models take these choices, and the RTL follows them: a pair is allocated at the edge at which its bank row is written; returned entries and pairs reach A's free counts two edges after they leave; when the slave sees the acknowledge and the core reset in the same cycle, either OKAY with the snapshot or ERROR is correct; ``STATUS.CORE_RESET`` comes from a two-stage synchronizer that resets to 1.
