@@ -207,4 +207,4 @@ The models leave out the following, to stay under five minutes: groups that mix 
 
 The link model found one fault in the rules as first written. A cluster that sends a completion for a half it has not yet received, while that pair number is being allocated, completes the half of the new pair. No design can tell such a completion from a real one, so the rule is now the cluster's (interface.rst, "Cluster interfaces"), and strays are judged when they reach the scoreboard.
 
-Where the documents were silent the models take these choices, and the RTL follows them: a pair is allocated at the edge at which its bank row is written; returned entries and pairs reach A's free counts two edges after they leave; when the slave sees the acknowledge and the core reset in the same cycle, either OKAY with the snapshot or ERROR is correct; ``STATUS.CORE_RESET`` comes from a two-stage synchronizer that resets to 1.
+Where the documents were silent the models take these choices. The model allocates a pair one edge before its bank row is written, where the RTL allocates it at the write, which leaves the model's window for a wrong early completion one cycle wider than the design's. Returned entries and pairs reach A's free counts two edges after they leave; when the slave sees the acknowledge and the core reset in the same cycle, either OKAY with the snapshot or ERROR is correct; ``STATUS.CORE_RESET`` comes from a two-stage synchronizer that resets to 1.
