@@ -9,4 +9,18 @@ ci-bench:
 early: place
 	signoff run signoff/vds.toml -j $(THREADS) --early $(BUILD)/place/$(TOP)_place.odb --out build/signoff-early
 
-ci: ci-bench ci-flow early check-floorplan
+ci: ci-bench four-state four-state-bad ci-flow early check-floorplan
+
+# FOUR-STATE RESET CHECK
+# Icarus, with every register unknown at the start. four-state-bad removes the reset of the queue's
+# valid register in a copy of the RTL and must fail.
+.PHONY: four-state four-state-bad
+four-state:
+	scripts/four_state.sh build/four_state
+
+four-state-bad:
+	rm -rf build/four_state_bad
+	mkdir -p build/four_state_bad/rtl
+	cp rtl/*.sv build/four_state_bad/rtl/
+	sed -i "/q_valid <= '0;/d" build/four_state_bad/rtl/vds_dqueue.sv
+	! scripts/four_state.sh build/four_state_bad build/four_state_bad/rtl
