@@ -232,9 +232,9 @@ STATUS bit 0, CORE_RESET, is 1 while the core domain is in reset, as seen throug
 
 Each CONTROL bit reaches the core domain through its own synchronizer, two to three ``clk`` cycles after the write's data phase. The core treats the bits as static settings, so a change affects some cycles later than the write, and the bits are never combined across a crossing.
 
-**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) one cycle after it happens. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
+**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) one cycle after it happens. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. A queue entry is counted in ``COUNT_Q0_WRITES`` or ``COUNT_Q1_WRITES`` one cycle after it enters the M register, one cycle before its bank write. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
 
-**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. A counter read has 4 wait states, and up to 6 straight after another counter read. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
+**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. At the nominal clocks a counter read has 4 wait states. A read whose address phase comes in the last cycle of another counter read first waits for the old acknowledge to fall and has 7, and one fewer for each idle cycle between them, down to 4. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
 
 The snapshot register has no reset and loads only when the core sees a new request. A core reset during a read therefore never changes the data that the slave returns. A read that is waiting when the slave sees the core go into reset ends with ERROR, and a read that has already seen the acknowledge ends OKAY with the counter's value from before the reset.
 
