@@ -9,7 +9,7 @@ ci-bench:
 early: place
 	signoff run signoff/vds.toml -j $(THREADS) --early $(BUILD)/place/$(TOP)_place.odb --out build/signoff-early
 
-ci: ci-bench four-state four-state-bad ci-flow early check-floorplan
+ci: ci-bench four-state four-state-bad ci-flow early check-floorplan check-floorplan-bad scan-shift
 
 # FOUR-STATE RESET CHECK
 # Icarus, with every register unknown at the start. four-state-bad removes the reset of the queue's
