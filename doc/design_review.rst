@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it by hand. A second reading of the revised plan added rows 14 to 17. Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the test or run that covers it. A bench run is named by its plusargs (``test=NAME``). "Open" means that the covering test or run has not yet been seen to pass.
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it by hand. A second reading of the revised plan added rows 14 to 17. Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the test or run that covers it. A bench run is named by its plusargs (``test=NAME``). "Passes" means that it was seen to pass at the commit that changed this table, and "open" that the covering test or run is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,72 +16,72 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - The payload has no source-valid bits, so an op with one real source sends two stale source numbers and the cluster waits on a register written only by younger ops.
      - high
      - Register 0 is never allocated and always ready. Rename sends an unused source as 0, and steering ignores it.
-     - ``test=registers``: one-source and no-source ops, every payload source field checked
+     - ``test=cases``: one-source and no-source ops, every payload source field checked against the model (passes)
    * - 2
      - All-split traffic cannot hold eight writes a cycle, because at most two split ops retire a cycle and the 256 pairs run out after about 110 cycles.
      - high
      - Both bounds are specified: four ops a cycle while at most two split on average, and all-split at eight writes a cycle until the pairs are used.
-     - ``test=workload`` (``FIGURE uops_per_cycle``) and ``test=burst``
+     - ``test=workload`` (4.00 ops a cycle) and ``test=burst`` (8.00, then 4.00 writes a cycle), both pass
    * - 3
      - A consumer in the same group as its producer reads the producer's destination entry from its previous life and is sent away from it.
      - medium
      - Same-group sources take the older slot's location, chained through the four slots in S.
-     - ``test=registers`` against the reference model, and the S paths in the placed timing report
+     - ``test=cases`` (hand-steered groups) against the reference model, passes; the S path into the table is +34.7 ps in run place2
    * - 4
      - After the scoreboard drains, a pair bank's head row is read at the edge at which it is written.
      - low
      - The macro model returns X for that read, and the report register loads only for a pair with both halves done.
-     - ``test=drain`` and the four-state reset check
+     - ``test=drain`` and ``make four-state``, both pass
    * - 5
      - Credits are lost across a core reset when the cluster returns its capacity while the block is still in reset.
      - high
      - The credit counter resets to ``CLUSTER_CREDITS``, a cluster returns a credit only for an entry it has taken, and ``rst_n`` resets the block and the clusters together.
-     - ``test=core_reset`` with the credit conservation assertion
+     - ``test=core_reset`` with the credit conservation assertion, passes
    * - 6
      - A counter read pending at a core reset leaves a request toggle set, and the next read completes at once with another counter's value.
      - high
      - Four-phase level handshake. The request rises only with the synchronized acknowledge low and the core out of reset.
-     - ``test=ahb`` and ``test=ahb_reset``
+     - ``test=core_reset`` (reset during a pending read, read in the first cycle after) and ``test=ahb_reset``, both pass
    * - 7
      - A transfer started in the first cycle after ``hresetn`` rises is dropped by a release synchronizer and ends OKAY.
      - high
      - Both resets are synchronous to their own clocks. ``hresetn`` drives the ``hclk`` domain directly, and every signal that accepts a transfer is reset by the one internal core reset.
-     - ``test=ahb_reset`` and ``test=core_reset`` (accesses in the first cycle after release)
+     - ``test=ahb_reset`` and ``test=core_reset`` (accesses in the first cycle after release), both pass
    * - 8
      - Flops behind clock gates never see a synchronous reset, so a control bit or a done bit keeps its power-up value.
      - high
      - Every clock gate's enable includes its domain's reset. Valid and done bits sit on ungated clocks.
-     - four-state reset check and ``test=ahb_reset``
+     - ``make four-state`` and ``test=ahb_reset``, both pass
    * - 9
      - An ECO flop stitched into the nearest chain lands in a chain of the other clock.
      - medium
      - A new flop joins only a chain of its own clock.
-     - scan shift simulation of each ECO netlist and the floorplan and scan check
+     - ``make check-floorplan`` (one clock per chain) passes on the base; the ECO netlists are not built yet
    * - 10
      - Edge pins sit on macro obstructions, so cluster pins on M4 beside a bank column and ROB pins over the pair banks' straps cannot be reached.
      - medium
      - Pins beside a bank column use M6 and ROB pins over the pair banks use M7. The macro straps stop short of the north edge.
-     - the floorplan and scan check in CI, then global and detailed routing
+     - ``make check-floorplan`` passes (no pin on a layer that a bank blocks); routing is open
    * - 11
      - A root at the south centre reaching sinks 170 um away through five buffer levels and a clock gate comes to 320 to 400 ps against the 350 ps limit.
      - medium
      - A trunk on upper layers to the die centre, few clock gates high in the tree, and a trial tree before RTL freeze.
-     - trial tree on the first placed database and the insertion and skew script at every corner
+     - open: the trial tree is being measured
    * - 12
      - Outline, utilisation and size do not follow from the plan's numbers, and ``LOC_ENTRIES`` moves the count by only about 1,100 instances.
      - medium
      - Utilisation is sign-off's ``utilisation_pct`` on the final database. The outline is derived from the placed area and its repair growth, and the first count sets ``LOC_ENTRIES``.
-     - first synthesis count, the trial placement's area and the utilisation script
+     - first synthesis (43,998 cells), run place2 (46,154 instances) and ``make check-floorplan``; the outline is derived in the plan
    * - 13
      - A register number at or above ``LOC_ENTRIES`` reads X from the table and carries it into the free counts.
      - medium
      - Such a source counts in neither cluster and such a destination is never written.
-     - ``test=registers`` and the four-state reset check
+     - ``test=cases`` (numbers 224, 225 and 255 as sources and destinations) and ``make four-state``, both pass
    * - 14
      - A core reset during a counter read clears the acknowledge and the snapshot while the slave still sees the old acknowledge, so the read ends OKAY with 0 or with bits that change as they are sampled.
      - high
      - The snapshot register has no reset and loads only on a newly synchronized request. A read that sees the core in reset before the acknowledge ends with ERROR.
-     - ``test=ahb`` (core reset during a pending read)
+     - ``test=core_reset`` (a core reset swept over a pending read: OKAY with the old value or ERROR), passes
    * - 15
      - The base design may freeze with no slack in A and S, and both ECOs lengthen exactly those stages, so they fail setup once the clock tree, macros and pins are frozen.
      - medium
@@ -91,9 +91,9 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - A non-split op's 8-bit tag cannot name an entry of a ROB deeper than 256, so two live ops share a tag.
      - high
      - The ROB tag is 9 bits (512 entries) at ``rob_word[16:8]``. A non-split payload carries tag bit 8 in the half bit, which such an op does not use.
-     - ``test=registers`` and every run's payload check against the reference model
+     - ``test=cases`` and every run's payload check against the reference model, pass
    * - 17
      - With no minimum reset width, a one-cycle ``rst_n`` lets rename send groups that the late internal reset then erases, and a short ``hresetn`` lets a new read capture the old acknowledge.
      - medium
      - ``rst_n`` is held for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles. The bench asserts both and tests at the minimum.
-     - ``test=core_reset`` and ``test=ahb_reset`` at the minimum widths
+     - assertions on the stimulus in every run, and ``test=core_reset`` and ``test=ahb_reset`` at the minimum widths, pass
