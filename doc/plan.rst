@@ -208,3 +208,13 @@ The models leave out the following, to stay under five minutes: groups that mix 
 The link model found one fault in the rules as first written. A cluster that sends a completion for a half it has not yet received, while that pair number is being allocated, completes the half of the new pair. No design can tell such a completion from a real one, so the rule is now the cluster's (interface.rst, "Cluster interfaces"), and strays are judged when they reach the scoreboard.
 
 Where the documents were silent the models take these choices. The model allocates a pair one edge before its bank row is written, where the RTL allocates it at the write, which leaves the model's window for a wrong early completion one cycle wider than the design's. Returned entries and pairs reach A's free counts two edges after they leave; when the slave sees the acknowledge and the core reset in the same cycle, either OKAY with the snapshot or ERROR is correct; ``STATUS.CORE_RESET`` comes from a two-stage synchronizer that resets to 1.
+
+Late changes
+------------
+
+Two functional changes will come after netlist freeze, each as a script on the routed database.
+
+- ECO (a) lets a non-split op take a queue's last two free entries only when no split op follows it in its group. It changes the admit condition, which is one signal a slot (``slot_fits`` in ``vds_alloc``), and adds a check of the later slots' split marks and a compare against a reserve of two.
+- ECO (b) adds a CONTROL bit, synchronized into ``clk``, that steers non-split ops to the cluster with more free entries and ignores their sources. It adds a synchronizer, a compare of A's two free counts registered for S, and a mux in front of each slot's choice (``chosen0`` to ``chosen3`` in ``vds_steer``).
+
+Both lengthen exactly the A and S stages, which are the tightest in the block. Both patches are therefore to be synthesized and placed as trials before RTL freeze, and base slack in A and S at least equal to their measured increase is a condition of netlist freeze. New flops join the nearest clock leaf of their own clock and a scan chain of that clock. Neither change needs spare cells, because the rows at 46% have room beside their fan-in.
