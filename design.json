@@ -48,7 +48,9 @@
       "tb/vds_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/early_completion.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

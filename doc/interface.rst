@@ -123,7 +123,7 @@ A cluster returns one credit for each entry that it has taken and released, neve
 
 A cluster must send a completion only for a half that it has received. A completion is a stray and is ignored when, in the cycle in which it reaches the scoreboard two cycles after the port, its pair is not allocated (not yet written, or already reported), or that half has already completed. Strays are counted in ``COUNT_STRAY``. When both ports of one cluster name the same half in one cycle, the completion on port 0 completes the half and the one on port 1 is a stray, so its fault bit is ignored.
 
-A pair is allocated at the edge at which its ROB word is written, which is at least two cycles before its halves can leave the queues. A completion for a half that the cluster has not yet received, sent around that edge, can therefore complete the half of the new pair, and a repeated completion that arrives after the pair number has been allocated again cannot be told from a real one. A cluster may repeat a completion only until the pair's report is on ``rob_*``. The stray count exists to find such faults of a cluster.
+A pair is allocated at the edge at which its ROB word is written, which is at least two cycles before its halves can leave the queues. A completion for a half that the cluster has not yet received, sent around that edge, can therefore complete the half of the new pair, and a repeated completion that arrives after the pair number has been allocated again cannot be told from a real one. A completion sampled at edge ``p`` is judged against the pairs allocated by edge ``p + 1`` and sets its done bit at edge ``p + 2``. For a split op transferred at edge ``t``, a completion sampled at edge ``t + 5`` or later completes the half, and one sampled at edge ``t + 4`` or earlier is a stray. A cluster may repeat a completion only until the pair's report is on ``rob_*``. The stray count exists to find such faults of a cluster.
 
 ROB report interface (north edge)
 ---------------------------------

@@ -59,7 +59,7 @@ Entries sent to the clusters and pairs reported come back to A as registered cou
 
 **Queue read.** A queue reads the four banks at its head window every cycle, rotates the words into slot order and loads the output registers. A bank is not read at an edge at which it writes the addressed row. That entry is taken from a copy of the W register instead, so an entry written at edge ``w`` can leave at edge ``w+1``. The two possible read rows of each bank come from flops, and the send count only selects between them. The credit counter sits at the cluster's edge, because the 560 ps input budget leaves little time for wire.
 
-**Pair report.** Completions are registered at the west and east edges, registered again beside the scoreboard, and then set the done bits. The head rows of the pair banks are read every cycle, before their done bits are known. A pair whose halves are both done is loaded into the report register with its bank data. A completion at edge ``t`` sets its done bit at ``t+2`` and, with no older pair waiting, reaches ``rob_*`` after edge ``t+3``, well inside the six cycles allowed. A pair becomes allocated at the edge at which its ROB word is written into the bank, one cycle after the M register, so a report never uses a read that met a write. Each pair decodes its own set and clear terms, so no multiplexer sits in front of the 1,024 state bits.
+**Pair report.** Completions are registered at the west and east edges, registered again beside the scoreboard, and then set the done bits. The head rows of the pair banks are read every cycle, before their done bits are known. A pair whose halves are both done is loaded into the report register with its bank data. A completion at edge ``t`` sets its done bit at ``t+2`` and, with no older pair waiting, reaches ``rob_*`` after edge ``t+3``, well inside the six cycles allowed. A pair becomes allocated at the edge at which its ROB word is written into the bank, edge ``t+6`` for a group transferred at edge ``t``, so a report never uses a read that met a write. Each pair decodes its own set and clear terms, so no multiplexer sits in front of the 1,024 state bits.
 
 Unit boundaries
 ---------------
