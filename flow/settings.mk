@@ -51,11 +51,13 @@ ABC_DRIVER := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 ABC_LOAD_FF := 3.898
 
 # FLOORPLAN
-# Core outline in um, 1.6 to 1 with the long edge north, sized for 46 % utilisation by the first
-# placement (8,051 um2 of cells, taps and macros), and the ring left for the pins
-CORE_WIDTH := 167.6
-CORE_HEIGHT := 104.8
+# Core outline in um, 1.6 to 1 with the long edge north. The trial tree and repair on the first outline
+# took cells, taps and macros to 8,319 um2, and 46 % of the core is the final target, so the core is
+# 18,085 um2. The placed database, before the tree, is held to the share that leaves that growth.
+CORE_WIDTH := 170.1
+CORE_HEIGHT := 106.3
 CORE_MARGIN := 4
+PLACED_UTILISATION_PCT := 44.2
 TAP_DISTANCE := 25
 MACRO_HALO := 2.0
 PAIR_CHANNEL := 10.0
