@@ -9,8 +9,9 @@ Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC   
 place1 6596711\* placement    -993.8     -2,720,049 -11.6      0          not run   6,322     place1.rst (scan_en left free in the flow)
 place2 6596711   placement    +8.5       0          -11.6      0          not run   6,219     place2.rst
 place3 see note  placement    +23.7      0          -11.5      0          not run   6,220     place3.rst (outline from measured growth)
+route1 see note  sign-off     -23.1      -79.9      +0.8       0          300       6,499     route1.rst (first pass, first outline)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
-place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
+route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
