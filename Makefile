@@ -20,10 +20,13 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SYNTH_LIBS FLOP_LIB
 export DONT_USE_CELLS TIE_HIGH TIE_LOW TAP_CELL SITE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE MACRO_HALO PAIR_CHANNEL PAIR_ROW_CENTRE HOLD_ROOM HOLD_ROOM_DENSITY
 export PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT MACRO_NAMES
+export CLOSE_SLOW_LIBS CLOSE_FAST_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_FEED_LEVEL SETUP_MARGIN_PS HOLD_MARGIN_PS
+export RCX_RULES ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
+export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place ci-flow model bench clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route final clocks ci-flow model bench clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -40,6 +43,15 @@ pdn_settings := THREADS MACRO_NAMES
 place_inputs := $(BUILD)/pdn/$(TOP)_pdn.odb $(SDC_FILES) flow/common.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
 place_settings := THREADS SLOW_LIBS FAST_LIBS RC_TCL DONT_USE_CELLS TIE_HIGH TIE_LOW PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT
 
+cts_inputs := $(BUILD)/place/$(TOP)_place.odb $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/cts.tcl
+cts_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_FEED_LEVEL SETUP_MARGIN_PS HOLD_MARGIN_PS SLVT_LIMIT_PCT
+
+route_inputs := $(BUILD)/cts/$(TOP)_cts.odb $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/route.tcl
+route_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
+
+final_inputs := $(BUILD)/route/$(TOP)_route.odb flow/common.tcl flow/final.tcl
+final_settings := THREADS FILL_CELLS TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SLVT_LIMIT_PCT
+
 define write_stamp
 	@mkdir -p $(@D)
 	@{ $(foreach v,$($(1)_settings),echo '$(v) = $($(v))';) sha256sum $($(1)_inputs); } > $@.new
@@ -54,6 +66,12 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP)_floorplan.odb FORCE
 	$(call write_stamp,pdn)
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP)_pdn.odb FORCE
 	$(call write_stamp,place)
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP)_place.odb FORCE
+	$(call write_stamp,cts)
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP)_cts.odb FORCE
+	$(call write_stamp,route)
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP)_route.odb FORCE
+	$(call write_stamp,final)
 
 # STAGES
 timed = /usr/bin/time -f '%e s wall, %M kB peak' -o $(@D)/runtime.txt
@@ -73,10 +91,33 @@ $(BUILD)/pdn/$(TOP)_pdn.odb: $(BUILD)/pdn/inputs.sha
 $(BUILD)/place/$(TOP)_place.odb: $(BUILD)/place/inputs.sha
 	$(call openroad_stage,place)
 
+$(BUILD)/cts/$(TOP)_cts.odb: $(BUILD)/cts/inputs.sha
+	$(call openroad_stage,cts)
+
+$(BUILD)/route/$(TOP)_route.odb: $(BUILD)/route/inputs.sha
+	$(call openroad_stage,route)
+
+$(BUILD)/final/$(TOP)_final.odb $(BUILD)/final/$(TOP)_final.gds $(BUILD)/final/$(TOP)_final.v &: $(BUILD)/final/inputs.sha
+	$(call openroad_stage,final)
+
 synth: $(BUILD)/synth/$(TOP)_synth.v
 floorplan: $(BUILD)/floorplan/$(TOP)_floorplan.odb
 pdn: $(BUILD)/pdn/$(TOP)_pdn.odb
 place: $(BUILD)/place/$(TOP)_place.odb
+cts: $(BUILD)/cts/$(TOP)_cts.odb
+route: $(BUILD)/route/$(TOP)_route.odb
+final: $(BUILD)/final/$(TOP)_final.gds
+
+# CLOCK REPORT
+# Insertion and skew of a stage's database against the limits. make fails when one is broken, and the
+# log keeps the figures.
+.SECONDEXPANSION:
+$(BUILD)/%/clocks.rpt: $(BUILD)/%/$(TOP)_$$*.odb $(SDC_FILES) flow/common.tcl flow/timing.tcl scripts/clock_report.tcl
+	DATABASE=$< REPORT=$@ STAGE_DIR=$(@D) BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit \
+		-threads $(THREADS) scripts/clock_report.tcl 2>&1 | tee $(@D)/clock_report.log > /dev/null
+	@tail -n +2 $@
+
+clocks: $(BUILD)/cts/clocks.rpt $(BUILD)/final/clocks.rpt
 
 # CHECKS
 ci-flow: place

@@ -122,7 +122,7 @@ The crossings are these:
 Scan
 ----
 
-Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, and no chain mixes clocks or ends on a synchronizer's first stage. They are stitched by location after global placement by our own odb script, since ``scan_replace`` does not work on ASAP7. ``scan_en`` drives every clock gate's test enable.
+Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, and no chain mixes clocks or ends on a synchronizer's first stage. They are stitched by location after global placement by our own odb script, since ``scan_replace`` does not work on ASAP7. ``scan_en`` drives every clock gate's test enable. Shift-mode hold and the ``scan_en`` and ``test_mode`` nets are repaired with both pins left free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and ``repair_design`` leaves a net that case analysis holds constant unbuffered.
 
 Size
 ----
@@ -175,7 +175,7 @@ The slack before placement comes from a synthesis with ideal wires. The placed f
 Clock plan
 ----------
 
-Both clock pins sit at the south centre. Each tree runs as a trunk on upper layers with large drivers and a double-spacing rule to the die centre, and spreads from there. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The macros' clock pins are hung on the register tree after it is built, so that they are balanced with the flops, and no useful skew is planned. The aim is 300 ps of insertion and 60 ps of skew at every sink.
+Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. The aim is 300 ps of insertion and 60 ps of skew at every sink.
 
 Power grid
 ----------

@@ -68,3 +68,38 @@ HOLD_ROOM_DENSITY := 50
 # PLACEMENT
 PLACE_DENSITY := 0.62
 SCAN_CHAINS := 16
+
+# CLOCK TREE AND REPAIR
+# Repair after the tree may also use SLVT. The share is counted at every stage against SLVT_LIMIT_PCT.
+CLOSE_VT_LIST := LVT RVT SLVT
+CLOSE_SLOW_LIBS := $(call corner_libs,$(CLOSE_VT_LIST),SS) $(MACRO_LIBS)
+CLOSE_FAST_LIBS := $(call corner_libs,$(CLOSE_VT_LIST),FF) $(MACRO_LIBS)
+SHIFT_SDC := constraints/vds_shift.sdc
+CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS := BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+# A bank's clock buffer is fed from two levels above the flops' leaf buffers. Fed from one level above,
+# the long feed wire left the banks about 40 ps behind the flops at SS.
+CTS_MACRO_FEED_LEVEL := 2
+# Routed setup came out about 25 ps below the global-route estimate, so repair aims 40 ps above zero
+SETUP_MARGIN_PS := 40
+HOLD_MARGIN_PS := 5
+
+# ROUTING
+# Detailed routing starts only when repair at global route has come within these floors
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+ROUTE_LAYER_ADJUSTMENT := 0.25
+ROUTE_SETUP_FLOOR_PS := -150
+ROUTE_HOLD_FLOOR_PS := -50
+ROUTE_END_ITERATION := 64
+
+# FINISHING
+# The banks have no layout in the kit, so their cells stay empty in the GDS
+FILL_CELLS := $(foreach vt,$(LEF_VT_LIST),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,$(LEF_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+# CLOCK LIMITS
+# At every flop and bank clock pin, at SS and FF
+CLOCK_INSERTION_LIMIT_PS := 350
+CLOCK_SKEW_LIMIT_PS := 80

@@ -24,3 +24,9 @@ four-state-bad:
 	cp rtl/*.sv build/four_state_bad/rtl/
 	sed -i "/q_valid <= '0;/d" build/four_state_bad/rtl/vds_dqueue.sv
 	! scripts/four_state.sh build/four_state_bad build/four_state_bad/rtl
+
+# SIGN-OFF
+# Every stage to GDS, the project's own checks, then the whole sign-off run
+.PHONY: signoff
+signoff: final clocks four-state check-floorplan scan-shift
+	signoff run signoff/vds.toml -j $(THREADS) --out build/signoff/vds
