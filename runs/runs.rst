@@ -10,8 +10,11 @@ place1 6596711\* placement    -993.8     -2,720,049 -11.6      0          not ru
 place2 6596711   placement    +8.5       0          -11.6      0          not run   6,219     place2.rst
 place3 see note  placement    +23.7      0          -11.5      0          not run   6,220     place3.rst (outline from measured growth)
 route1 see note  sign-off     -23.1      -79.9      +0.8       0          300       6,499     route1.rst (first pass, first outline)
+route2 eaea356   routing      +22.7      0          -1.9       0          not run   n/a       route2.rst (scan_en buffered, setup margin)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
+
+route2 ran by hand with the scripts of eaea356 on route1's placed database.
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
