@@ -6,11 +6,11 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 ![Placed layout, run place3](runs/place3.png)
 
-The block is **not signed off**. It has been placed but not yet taken through the clock tree, routing or a full sign-off run.
+The block is **not signed off**. A first pass on the first outline has been routed to GDS and through a full sign-off run (run route1), which passed 24 checks and failed five. The misses stand in `signoff/pending`. The outline has since grown, and the next full pass runs on it.
 
 ## Targets and results
 
-Figures come from commit 9ffe7b7 unless the row says otherwise. Run place3 is that commit's placement, which CI repeats exactly at 8 threads. Placement figures use ideal clocks and estimated wires. The clock figures come from a trial tree on run place2's database, in the earlier 167.56 x 104.76 um outline.
+Figures come from commit 9ffe7b7 unless the row says otherwise. Run place3 is that commit's placement, which CI repeats exactly at 8 threads. Placement figures use ideal clocks and estimated wires. Routed and sign-off figures come from runs route1 and route2 on the first outline (167.56 x 104.76 um), so they show what the next pass must fix, not the final numbers.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,19 +18,22 @@ Figures come from commit 9ffe7b7 unless the row says otherwise. Run place3 is th
 | All-split burst, then steady | 8, then 4 writes a cycle | 8.00, then 4.00 | bench `test=burst` |
 | Rename transfer to queue write | at most 6 cycles | written at edge t+6, checked at the ports as entries out by t+8 | every bench run's latency check passes |
 | Last completion to ROB report | at most 6 cycles | checked as at most 6 | every bench run's latency check passes |
-| Setup, `clk` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +23.7 ps before the tree | place3 |
-| Setup, `hclk` at SS | 0 ps | +703 ps before the tree | place3 |
-| Hold at FF with 8 ps uncertainty | 0 ps | -11.5 ps before repair; +1.8 ps after the trial tree and repair | place3; trial tree |
+| Setup, `clk` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +23.7 ps placed; -23.1 ps routed (sign-off); +22.7 ps routed with the setup margin | place3; route1; route2 |
+| Setup, `hclk` at SS | 0 ps | +703 ps placed | place3 |
+| Hold at FF with 8 ps uncertainty | 0 ps | +0.8 ps (sign-off); -1.9 ps on one endpoint | route1; route2 |
 | Port budgets, uncertainty, derates, exceptions | as specified | constraints pass | `signoff --early` on place3 (CI) |
-| Clock insertion delay, every sink | at most 350 ps | 278.8 ps at SS, 169.7 ps at FF (`clk`) | trial tree |
-| Clock skew, every sink | at most 80 ps | 38.0 ps at SS, 27.9 ps at FF (`clk`) | trial tree |
-| SLVT share of cells | at most 28% | 0.0% | place3 |
-| Utilisation of the final database | 46% | 44.2% placed, sized for 46% after the tree | place3 |
+| Clock insertion delay, every sink | at most 350 ps | 274.6 ps at SS, 172.7 ps at FF (`clk`, project script) | route1 |
+| Clock skew, every sink | at most 80 ps | 45.6 ps at SS, 37.1 ps at FF (`clk`, project script) | route1 |
+| Slew, capacitance, fanout | kit and SDC limits | 6,904 SE pins over the slew limit (`scan_en` unbuffered) | route1; the flow buffers `scan_en` since route2, not yet checked by sign-off |
+| DRC | no class beyond a stock block's | 300 markers of M6.W.2 (power via pads) | route1 |
+| LVS, equivalence, crossings, gate simulation | pass | pass | route1 |
+| SLVT share of cells | at most 28% | 0.0% placed; 0.1% routed | place3; route2 |
+| Utilisation of the final database | 46% | 44.2% placed, sized for 46% after the tree; 47.4% on the first outline | place3; route1 |
 | Core outline | about 1.6:1, long edge north | 170.10 x 106.11 um (1.60) | place3 |
-| Static IR drop per rail, 3 mW a macro | at most 2% | 1.40% VDD, 1.15% VSS (OpenROAD estimate, default activity) | place3 |
+| Static IR drop per rail, 3 mW a macro | at most 2% | 1.30% (sign-off, workload activity) | route1 |
 | Size | about 50,000 instances, 12 macros | 46,217 placed instances before the tree, 12 macros | place3 |
 
-Both modes (`func`, `shift`) and both corners are only timed at sign-off, which has not been run on a routed database yet.
+Sign-off timed both modes (`func`, `shift`) at SS, TT and FF on route1. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, so they are estimates.
 
 ## What is closed and what is open
 
@@ -41,21 +44,25 @@ Closed:
 - Constraints for `func` and `shift`, which pass the early sign-off on the placed database.
 - The flow through placement, with scan chains stitched, meeting setup at SS before the tree, and its floorplan, scan shift and four-state reset checks.
 - The outline, derived from the trial tree's growth.
+- Clock trees, timing repair, routing and GDS, run once to the end on the first outline.
 
 Open:
-- Clock trees, timing repair, routing, GDS and the hand-off views.
-- A full sign-off run in both modes at both corners, and the pending list that follows from it.
+- A full pass on the current outline with the fixes of route2 and the M6 via pads, recorded with `--record`.
+- The items in `signoff/pending` and the hand-off views (abstract, Liberty, SPEF).
+- RTL freeze.
 - The ECO trial runs that set the slack reserve in the admission and steering stages (design review row 15).
 - Both functional ECOs.
 
 ## Use
 
-The project needs these installed tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage, the four-state reset check, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
+| `make final` | the clock trees, routing, fill and the GDS |
+| `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run (hours, outside CI) |
 | `make bench` | the testbench runs under sign-off |
 | `make model` | the two Murphi protocol models (outside CI) |
 
