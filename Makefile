@@ -2,6 +2,7 @@ include flow/settings.mk
 -include model/murphi/model.mk
 -include mk/checks.mk
 -include mk/ci.mk
+-include mk/views.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -22,11 +23,12 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE MACRO_HALO PAIR_CHANNEL P
 export PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT MACRO_NAMES
 export CLOSE_SLOW_LIBS CLOSE_FAST_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_FEED_LEVEL SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RCX_RULES ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
+export ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS
 export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route final clocks ci-flow model bench clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route repair final clocks ci-flow model bench clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -49,7 +51,10 @@ cts_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS CT
 route_inputs := $(BUILD)/cts/$(TOP)_cts.odb $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/route.tcl
 route_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
 
-final_inputs := $(BUILD)/route/$(TOP)_route.odb flow/common.tcl flow/final.tcl
+repair_inputs := $(BUILD)/route/$(TOP)_route.odb $(BUILD)/route/$(TOP)_route.spef $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/repair.tcl
+repair_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTE_END_ITERATION
+
+final_inputs := $(BUILD)/repair/$(TOP)_repair.odb flow/common.tcl flow/final.tcl
 final_settings := THREADS FILL_CELLS TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SLVT_LIMIT_PCT
 
 define write_stamp
@@ -70,7 +75,9 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP)_place.odb FORCE
 	$(call write_stamp,cts)
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP)_cts.odb FORCE
 	$(call write_stamp,route)
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP)_route.odb FORCE
+$(BUILD)/repair/inputs.sha: $(BUILD)/route/$(TOP)_route.odb FORCE
+	$(call write_stamp,repair)
+$(BUILD)/final/inputs.sha: $(BUILD)/repair/$(TOP)_repair.odb FORCE
 	$(call write_stamp,final)
 
 # STAGES
@@ -97,6 +104,9 @@ $(BUILD)/cts/$(TOP)_cts.odb: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(TOP)_route.odb: $(BUILD)/route/inputs.sha
 	$(call openroad_stage,route)
 
+$(BUILD)/repair/$(TOP)_repair.odb: $(BUILD)/repair/inputs.sha
+	$(call openroad_stage,repair)
+
 $(BUILD)/final/$(TOP)_final.odb $(BUILD)/final/$(TOP)_final.gds $(BUILD)/final/$(TOP)_final.v &: $(BUILD)/final/inputs.sha
 	$(call openroad_stage,final)
 
@@ -106,6 +116,7 @@ pdn: $(BUILD)/pdn/$(TOP)_pdn.odb
 place: $(BUILD)/place/$(TOP)_place.odb
 cts: $(BUILD)/cts/$(TOP)_cts.odb
 route: $(BUILD)/route/$(TOP)_route.odb
+repair: $(BUILD)/repair/$(TOP)_repair.odb
 final: $(BUILD)/final/$(TOP)_final.gds
 
 # CLOCK REPORT

@@ -180,7 +180,7 @@ Both clock pins sit at the south centre. The plan was a trunk on upper layers to
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (1.6 um straps at 5.4 and 10.8 um pitch), whose M9 straps are the block's supply pins. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge.
+Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (1.6 um straps at 5.4 and 10.8 um pitch), whose M9 straps are the block's supply pins. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge. Each via stack from M5 to M8 has at most eight rows of cuts, because its M6 pads must stay within the 640 nm vertical width that the DRC deck allows on M6. With the full 1.6 um of the M8 strap the pads were 1.5 um tall (run route1).
 
 The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.51% on VDD and 1.04% on VSS at SS with default activity. Sign-off measures the drop again with the workload's activity.
 

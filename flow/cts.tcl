@@ -111,12 +111,6 @@ set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the built tree, so the SDC is read again with the flag that at_mean_arrival checks
-proc read_constraints {files} {
-    foreach sdc $files {
-        read_sdc $sdc
-    }
-    set_propagated_clock [all_clocks]
-}
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)

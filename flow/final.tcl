@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage route
+load_stage repair
 
 # FILL
 filler_placement $::env(FILL_CELLS)

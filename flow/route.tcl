@@ -9,40 +9,6 @@ read_timing
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-proc read_constraints {files} {
-    foreach sdc $files {
-        read_sdc $sdc
-    }
-    set_propagated_clock [all_clocks]
-}
-
-# Setup at SS and hold at FF in both modes. Shift is timed as its SDC reads, and its hold once more with
-# scan_en and test_mode free, as it was repaired.
-proc slack_summary {step parasitics} {
-    set slow [sta::find_scene ss]
-    set fast [sta::find_scene ff]
-    foreach view {func shift shift_free} {
-        if {$view eq "shift"} {
-            read_constraints $::env(SHIFT_SDC)
-        } elseif {$view eq "shift_free"} {
-            unset_case_analysis [get_ports {scan_en test_mode}]
-        }
-        if {$parasitics ne ""} {
-            estimate_parasitics $parasitics
-        }
-        report_checks -corner ss -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-            -fields {slew cap fanout} -digits 1 > $::stage_dir/setup_paths_$step\_$view.rpt
-        report_checks -corner ff -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-            -digits 1 > $::stage_dir/hold_paths_$step\_$view.rpt
-        set figures [list [sta::worst_slack_scene $slow max] [sta::total_negative_slack_scene_cmd $slow max] \
-            [sta::worst_slack_scene $fast min] [sta::total_negative_slack_scene_cmd $fast min]]
-        set figures [lmap value $figures {expr {$value * 1e12}}]
-        puts $::summary [format "%-14s %-14s %10.1f %12.1f %10.1f %12.1f" $step $view {*}$figures]
-        dict set ::slacks $step $view $figures
-    }
-    read_constraints $::env(SDC_FILES)
-}
-
 set summary [open $stage_dir/summary.rpt w]
 puts $summary [format "%-14s %-14s %10s %12s %10s %12s" step mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 puts $summary [format "%-14s %-14s %10s %12s %10s %12s" "" "" "ps at SS" "ps at SS" "ps at FF" "ps at FF"]

@@ -91,6 +91,10 @@ ROUTE_LAYER_ADJUSTMENT := 0.25
 ROUTE_SETUP_FLOOR_PS := -150
 ROUTE_HOLD_FLOOR_PS := -50
 ROUTE_END_ITERATION := 64
+# Repair on the routed database reads the extracted wires, which sign-off's matched within 1 ps on
+# run route1, so its margins are small
+ROUTED_SETUP_MARGIN_PS := 10
+ROUTED_HOLD_MARGIN_PS := 5
 
 # FINISHING
 # The banks have no layout in the kit, so their cells stay empty in the GDS

@@ -1,0 +1,152 @@
+source flow/common.tcl
+source flow/timing.tcl
+load_stage route
+
+# REPAIR ON THE ROUTED DATABASE
+# Timing is read on the wires that the route stage extracted. Where setup at SS or hold at FF misses
+# in either mode, repair adds or resizes cells, only those move, and only their nets are routed again.
+set ::env(SLOW_LIBS) $::env(CLOSE_SLOW_LIBS)
+set ::env(FAST_LIBS) $::env(CLOSE_FAST_LIBS)
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach cell [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*] {
+    unset_dont_use $cell
+}
+
+proc read_extracted {spef} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+set spef $build_dir/route/$top\_route.spef
+read_extracted $spef
+
+set summary [open $stage_dir/summary.rpt w]
+puts $summary [format "%-14s %-14s %10s %12s %10s %12s" step mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+puts $summary [format "%-14s %-14s %10s %12s %10s %12s" "" "" "ps at SS" "ps at SS" "ps at FF" "ps at FF"]
+slack_summary routed {}
+
+lassign [dict get $slacks routed func] setup_worst - hold_worst -
+set hold_worst [expr {min($hold_worst, [lindex [dict get $slacks routed shift_free] 2])}]
+if {$setup_worst >= 0 && $hold_worst >= 0} {
+    puts $summary "no repair needed"
+    close $summary
+    file copy -force $spef $stage_dir/$top\_repair.spef
+    save_stage repair
+    exit 0
+}
+
+# Each net's pins with their cells' masters and places, to find the nets that repair touches
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+set status [dict create]
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+read_constraints $::env(SHIFT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+read_constraints $::env(SDC_FILES)
+puts $summary [format "cells added        %6d" [expr {[llength [$block getInsts]] - $cells_before}]]
+
+# LEGALISATION
+# Cells that repair left as they were stay where they are while the new and resized ones are legalised
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $status $name]} continue
+    lassign [dict get $status $name] placement master
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {$placement eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name] && [lindex [dict get $status $name] 0] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts $summary [format "cells resized      %6d" $resized]
+if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placement.rpt} result]} {
+    fail "check_placement: $result"
+}
+
+# REROUTE
+proc destroy_wires {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set pins_after [net_pins]
+set rerouted 0
+dict for {name entries} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
+    destroy_wires [$block findNet $name]
+    incr rerouted
+}
+puts $summary [format "nets rerouted      %6d" $rerouted]
+
+# The access points that the route stage stored predate the new neighbours. The router stopped with
+# DRT-1231 on an old flop's pin beside a hold buffer, so the points are found again first.
+pin_access
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+connect_supplies
+check_supplies
+
+# Should a pin still have no access, its cell's nets lose their wires too and the route runs again
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+        fail "detailed routing stopped on attempt $attempt: $message"
+    }
+    puts $summary "detailed route attempt $attempt stopped at $pin"
+    regsub -all {\\} $pin {} pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            destroy_wires $net
+        }
+    }
+}
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $stage_dir/drc.rpt]]]]
+puts $summary [format "routing violations %6d" $violations]
+save_stage repair
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$top\_repair.spef
+read_extracted $stage_dir/$top\_repair.spef
+slack_summary repaired {}
+puts $summary "shift_free also times the paths from scan_en and test_mode, so only its hold figures apply"
+close $summary
