@@ -134,7 +134,7 @@ The clock trees and hold repair still have to come. On this kit they have added 
 Floorplan
 ---------
 
-The core is 170.10 x 106.11 um (1.6 to 1, long edge north), inside a 3.78 um ring that holds the pins, so the die is 177.66 x 113.67 um. The core is a whole number of sites and rows. The first outline, 167.56 x 104.76 um, was sized so that the first placement covered 46%. A trial tree and its repair on that outline (run place3) took the cells, taps and macros from 7,973 to 8,319 um2, so the final target of 46% needs 18,085 um2 of core. The placed database in the new outline covers 44.2%, and the floorplan check holds it there.
+The core is 171.774 x 107.19 um (1.60 to 1, long edge north, 3,181 sites by 397 rows), inside a 3.78 um ring that holds the pins, so the die is 179.334 x 114.75 um. The outline was sized twice from measured growth. The first outline, 167.56 x 104.76 um, was sized so that the first placement covered 46%, and its tree and repair (run route1) took the block to 47.4%. The second, 170.10 x 106.11 um, allowed for that growth, but the tree and repair of runs route3 and place4 took cells, taps and macros from 7,978 to 8,429 um2, or 46.7% of it. The final target of 46% with room for the repair after routing needs 18,412 um2 of core. The placed database covers 43.4% of it, and the floorplan check holds it there.
 
 - West: the four queue banks of cluster 0 stand in one column flush with the west core edge, bank 0 at the top, mirrored so that their M4 pins face the centre. The W registers, read rotation, output registers and credit counter of queue 0 sit between the column and the centre.
 - East: the mirror image for cluster 1, with the banks unmirrored.

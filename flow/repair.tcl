@@ -104,17 +104,57 @@ proc destroy_wires {net} {
 }
 
 set pins_after [net_pins]
-set rerouted 0
+set rerouted [dict create]
+set changed [dict create]
 dict for {name entries} $pins_after {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
-    destroy_wires [$block findNet $name]
-    incr rerouted
+    dict set rerouted $name 1
 }
-puts $summary [format "nets rerouted      %6d" $rerouted]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $status $name] || [lindex [dict get $status $name] 1] ne [[$inst getMaster] getName]} {
+        dict set changed $name 1
+    }
+}
 
-# The access points that the route stage stored predate the new neighbours. The router stopped with
-# DRT-1231 on an old flop's pin beside a hold buffer, so the points are found again first.
-pin_access
+# On a trial with run route1's database the router stopped with DRT-1231 on an old flop's pin beside a
+# new hold buffer, and finding every access point again left 22,000 violations. The cells that touch a
+# new or resized cell therefore lose their wires too.
+set bins [dict create]
+set bin_size [dbu 5]
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
+}
+set reach [dbu $::env(ROUTED_REROUTE_REACH_UM)]
+foreach name [dict keys $changed] {
+    set box [[$block findInst $name] getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set bottom [expr {[$box yMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    set top [expr {[$box yMax] + $reach}]
+    for {set column [expr {$left / $bin_size - 1}]} {$column <= $right / $bin_size} {incr column} {
+        for {set row [expr {$bottom / $bin_size - 1}]} {$row <= $top / $bin_size} {incr row} {
+            if {![dict exists $bins [list $column $row]]} continue
+            foreach inst [dict get $bins [list $column $row]] {
+                set other [$inst getBBox]
+                if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set rerouted [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
+}
+foreach name [dict keys $rerouted] {
+    destroy_wires [$block findNet $name]
+}
+puts $summary [format "cells changed      %6d" [dict size $changed]]
+puts $summary [format "nets rerouted      %6d" [dict size $rerouted]]
+
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 connect_supplies
 check_supplies

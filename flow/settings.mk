@@ -51,13 +51,14 @@ ABC_DRIVER := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 ABC_LOAD_FF := 3.898
 
 # FLOORPLAN
-# Core outline in um, 1.6 to 1 with the long edge north. The trial tree and repair on the first outline
-# took cells, taps and macros to 8,319 um2, and 46 % of the core is the final target, so the core is
-# 18,085 um2. The placed database, before the tree, is held to the share that leaves that growth.
-CORE_WIDTH := 170.1
-CORE_HEIGHT := 106.3
+# Core outline in um, 1.6 to 1 with the long edge north, in whole sites and rows. The tree and repair
+# took cells, taps and macros from 7,978 to 8,429 um2 (run place4 to its tree), and 46 % of the core is
+# the final target, so the core is 18,412 um2 with room for the routed repair. The placed database,
+# before the tree, is held to the share that leaves that growth.
+CORE_WIDTH := 171.774
+CORE_HEIGHT := 107.19
 CORE_MARGIN := 4
-PLACED_UTILISATION_PCT := 44.2
+PLACED_UTILISATION_PCT := 43.4
 TAP_DISTANCE := 25
 MACRO_HALO := 2.0
 PAIR_CHANNEL := 10.0
@@ -95,6 +96,8 @@ ROUTE_END_ITERATION := 64
 # run route1, so its margins are small
 ROUTED_SETUP_MARGIN_PS := 10
 ROUTED_HOLD_MARGIN_PS := 5
+# Cells within this reach of a new or resized cell are routed again as well
+ROUTED_REROUTE_REACH_UM := 0.3
 
 # FINISHING
 # The banks have no layout in the kit, so their cells stay empty in the GDS
