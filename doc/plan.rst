@@ -129,7 +129,7 @@ Size
 
 The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database of run place2 holds 43,646 cells, 2,496 taps and 12 macros, 46,154 instances in all.
 
-The clock trees and hold repair still have to come. On this kit they have added 3 to 7% elsewhere, mostly hold buffers on the macro inputs and the scan paths, which brings the block to between 48,000 and 50,000 instances. One table entry costs about 45 mapped cells, so 256 entries would add about 1,500 cells and 160 would remove about 2,900. We keep the planned 224 entries, which lands nearest 50,000 once the tree and repair are in, and check the figure again on the routed database.
+The clock trees, timing repair and the repair after routing added about 3,000 cells, mostly hold buffers on the bank inputs and scan paths and buffers on ``scan_en``. The final database of run route4 holds 46,652 cells, 2,545 taps and end caps and 12 macros, 49,209 instances in all, against the planned 50,000. We keep ``LOC_ENTRIES`` at 224.
 
 Floorplan
 ---------
@@ -175,14 +175,14 @@ The slack before placement comes from a synthesis with ideal wires. The placed f
 Clock plan
 ----------
 
-Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. The aim is 300 ps of insertion and 60 ps of skew at every sink.
+Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. On the final database of run route4 the project's clock report reads 271.3 ps of insertion and 64.6 ps of skew for ``clk`` at SS, and 171.0 and 48.0 ps at FF, with the banks inside the flops' spread.
 
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (1.6 um straps at 5.4 and 10.8 um pitch), whose M9 straps are the block's supply pins. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge. Each via stack from M5 to M8 has at most eight rows of cuts, because its M6 pads must stay within the 640 nm vertical width that the DRC deck allows on M6. With the full 1.6 um of the M8 strap the pads were 1.5 um tall (run route1).
+Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (0.6 um M8 straps at 2.7 um pitch and 1.6 um M9 straps at 10.8 um), whose M9 straps are the block's supply pins. The M8 pitch gives each queue bank's own straps, where most of the drop sits, twice the feed points of 1.6 um straps at 5.4 um. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge. Each via stack from M5 to M8 has at most eight rows of cuts, because its M6 pads must stay within the 640 nm vertical width that the DRC deck allows on M6. With the full 1.6 um of the M8 strap the pads were 1.5 um tall (run route1).
 
-The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.51% on VDD and 1.04% on VSS at SS with default activity. Sign-off measures the drop again with the workload's activity.
+The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.60% on VDD and 1.50% on VSS at SS with default activity. Sign-off, with the workload's activity, reads 1.38% on the final database of run route4.
 
 Protocol models
 ---------------
@@ -218,3 +218,20 @@ Two functional changes will come after netlist freeze, each as a script on the r
 - ECO (b) adds a CONTROL bit, synchronized into ``clk``, that steers non-split ops to the cluster with more free entries and ignores their sources. It adds a synchronizer, a compare of A's two free counts registered for S, and a mux in front of each slot's choice (``chosen0`` to ``chosen3`` in ``vds_steer``).
 
 Both lengthen exactly the A and S stages, which are the tightest in the block. Both patches are therefore to be synthesized and placed as trials before RTL freeze, and base slack in A and S at least equal to their measured increase is a condition of netlist freeze. New flops join the nearest clock leaf of their own clock and a scan chain of that clock. Neither change needs spare cells, because the rows at 46% have room beside their fan-in.
+
+Both patches were synthesized and placed as trials (run eco, patches in ``eco/``). Each trial synthesizes the whole block again, so its figures mix the patch's cost with the spread of a new mapping. ECO (a), which leaves S alone, still moved S by 34 ps. The largest losses were 60.0 ps in A and 34.0 ps in S for ECO (a), and 28.9 and 29.4 ps for ECO (b). The routed base holds +18.0 ps of setup at SS and uses 0.1% SLVT cells against a limit of 28%, so the condition is not met as measured. Each ECO stage must recover its own cones by sizing and threshold swaps after the patch, and the condition stays open until it does.
+
+RTL freeze
+----------
+
+The RTL of commit 8321e0f is frozen. A change to ``rtl/`` from here on needs a reason from a report, a review or a failing test, and is recorded in runs/. The outline is fixed with it and never grows:
+
+============================ =====================
+Figure                       Value
+============================ =====================
+Core                         171.774 x 107.19 um
+Die                          179.334 x 114.75 um
+Die area                     20,578.6 um2
+Utilisation, final database  45.9% (run route4)
+============================ =====================
+

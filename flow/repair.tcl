@@ -3,8 +3,9 @@ source flow/timing.tcl
 load_stage route
 
 # REPAIR ON THE ROUTED DATABASE
-# Timing is read on the wires that the route stage extracted. Where setup at SS or hold at FF misses
-# in either mode, repair adds or resizes cells, only those move, and only their nets are routed again.
+# Timing is read on the wires that the route stage extracted. Where slew, setup at SS or hold at FF
+# misses in either mode, repair adds or resizes cells, only those move, and only their nets and their
+# neighbours' are routed again.
 set ::env(SLOW_LIBS) $::env(CLOSE_SLOW_LIBS)
 set ::env(FAST_LIBS) $::env(CLOSE_FAST_LIBS)
 set ::clock_tree_built 1
@@ -28,16 +29,6 @@ puts $summary [format "%-14s %-14s %10s %12s %10s %12s" step mode "setup WNS" "s
 puts $summary [format "%-14s %-14s %10s %12s %10s %12s" "" "" "ps at SS" "ps at SS" "ps at FF" "ps at FF"]
 slack_summary routed {}
 
-lassign [dict get $slacks routed func] setup_worst - hold_worst -
-set hold_worst [expr {min($hold_worst, [lindex [dict get $slacks routed shift_free] 2])}]
-if {$setup_worst >= 0 && $hold_worst >= 0} {
-    puts $summary "no repair needed"
-    close $summary
-    file copy -force $spef $stage_dir/$top\_repair.spef
-    save_stage repair
-    exit 0
-}
-
 # Each net's pins with their cells' masters and places, to find the nets that repair touches
 proc net_pins {} {
     set pins [dict create]
@@ -60,8 +51,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew is repaired with a margin, because sign-off's extraction read a few pins 1 ps over the kit's
+# 320 ps limit where this one read them under it (run route4)
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTED_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
 read_constraints $::env(SHIFT_SDC)
@@ -69,6 +63,23 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
 read_constraints $::env(SDC_FILES)
 puts $summary [format "cells added        %6d" [expr {[llength [$block getInsts]] - $cells_before}]]
+
+# Where repair changed nothing, the routed database is kept as it is
+set untouched 1
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $status $name] || [lindex [dict get $status $name] 1] ne [[$inst getMaster] getName]} {
+        set untouched 0
+        break
+    }
+}
+if {$untouched} {
+    puts $summary "no repair needed"
+    close $summary
+    file copy -force $spef $stage_dir/$top\_repair.spef
+    save_stage repair
+    exit 0
+}
 
 # LEGALISATION
 # Cells that repair left as they were stay where they are while the new and resized ones are legalised
@@ -129,16 +140,16 @@ foreach inst [$block getInsts] {
 set reach [dbu $::env(ROUTED_REROUTE_REACH_UM)]
 foreach name [dict keys $changed] {
     set box [[$block findInst $name] getBBox]
-    set left [expr {[$box xMin] - $reach}]
-    set bottom [expr {[$box yMin] - $reach}]
-    set right [expr {[$box xMax] + $reach}]
-    set top [expr {[$box yMax] + $reach}]
-    for {set column [expr {$left / $bin_size - 1}]} {$column <= $right / $bin_size} {incr column} {
-        for {set row [expr {$bottom / $bin_size - 1}]} {$row <= $top / $bin_size} {incr row} {
+    set x_low [expr {[$box xMin] - $reach}]
+    set y_low [expr {[$box yMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_high [expr {[$box yMax] + $reach}]
+    for {set column [expr {$x_low / $bin_size - 1}]} {$column <= $x_high / $bin_size} {incr column} {
+        for {set row [expr {$y_low / $bin_size - 1}]} {$row <= $y_high / $bin_size} {incr row} {
             if {![dict exists $bins [list $column $row]]} continue
             foreach inst [dict get $bins [list $column $row]] {
                 set other [$inst getBBox]
-                if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+                if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && ![$net isSpecial]} {

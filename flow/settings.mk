@@ -96,6 +96,7 @@ ROUTE_END_ITERATION := 64
 # run route1, so its margins are small
 ROUTED_SETUP_MARGIN_PS := 10
 ROUTED_HOLD_MARGIN_PS := 5
+ROUTED_SLEW_MARGIN_PCT := 5
 # Cells within this reach of a new or resized cell are routed again as well
 ROUTED_REROUTE_REACH_UM := 0.3
 

@@ -11,10 +11,16 @@ place2 6596711   placement    +8.5       0          -11.6      0          not ru
 place3 see note  placement    +23.7      0          -11.5      0          not run   6,220     place3.rst (outline from measured growth)
 route1 see note  sign-off     -23.1      -79.9      +0.8       0          300       6,499     route1.rst (first pass, first outline)
 route2 eaea356   routing      +22.7      0          -1.9       0          not run   n/a       route2.rst (scan_en buffered, setup margin)
+route3 see note  repair       +51.8      0          +2.9       0          not run   n/a       route3.rst (second outline, repair after routing)
+place4 809d6bb   clock tree   +41.4      0          +3.7       0          not run   n/a       route3.rst (M8 straps at 2.7 um, second outline)
+route4 see note  sign-off     +18.0      0          +4.5       0          0         6,621     route4.rst (final outline, RTL freeze)
+eco    809d6bb   placement    see record see record not run    0          not run   n/a       eco_trial.rst (slack cost of the two ECO patches)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
 
 route2 ran by hand with the scripts of eaea356 on route1's placed database.
+
+route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repair stage. route4 ran the flow of 9ab780e to the route stage, and the repair and final stages of the commit that records it.
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.

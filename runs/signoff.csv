@@ -1,0 +1,20 @@
+name,figure,value
+vds,bench_burst_writes_per_cycle,8
+vds,bench_cycles,3497
+vds,bench_steady_writes_per_cycle,4
+vds,bench_uops_per_cycle,4
+vds,bench_workload_end_ns,4151.2
+vds,bench_workload_start_ns,401.2
+vds,cell_area_um2,6620.6
+vds,core_area_um2,18412.5
+vds,die_area_um2,20578.6
+vds,excepted_endpoints,276
+vds,exceptions,12
+vds,hold_slack_ns,0.004476
+vds,max_delays_ns,1.25
+vds,period_ns,1.25
+vds,power_mw,112.393
+vds,setup_slack_ns,0.01798
+vds,synth_cells,43986
+vds,timed_endpoints,30102
+vds,wire_length_um,431080

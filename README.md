@@ -2,15 +2,15 @@
 
 Sokolov-VDS is the vector dispatch steering unit of one core of a server processor. It takes four renamed vector micro-ops a cycle from rename, splits each 256-bit op into two 128-bit halves, steers each narrower op to one of two vector clusters by where its sources live, and queues the entries in one 128-entry dispatch queue per cluster. A pair scoreboard reports finished split ops to the reorder buffer in order. Counters and control sit on a 32-bit AHB-Lite port.
 
-The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with about 46,000 placed instances before the clock tree and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
+The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with 49,209 placed instances and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
-![Placed layout, run place3](runs/place3.png)
+![Routed layout, run route4](runs/route4.png)
 
-The block is **not signed off**. A first pass on the first outline has been routed to GDS and through a full sign-off run (run route1), which passed 24 checks and failed five. The misses stand in `signoff/pending`. The outline has since grown, and the next full pass runs on it.
+A full sign-off run (`signoff run signoff/vds.toml`) on the final database of run route4 gives **SIGNOFF PASS**, with 29 checks passed, none failed and 5 not applicable, and the project's own checks pass on that database. The database was built stage by stage with make, and a `make signoff` from a clean checkout has not been run to its end on this commit. The base revision is closed. The two functional ECOs, and the slack reserve that they need, are open.
 
 ## Targets and results
 
-Figures come from commit 9ffe7b7 unless the row says otherwise. Run place3 is that commit's placement, which CI repeats exactly at 8 threads. Placement figures use ideal clocks and estimated wires. Routed and sign-off figures come from runs route1 and route2 on the first outline (167.56 x 104.76 um), so they show what the next pass must fix, not the final numbers.
+Figures come from run route4, the pass on the final outline, unless the row says otherwise: the flow of commit 9ab780e to routing, then the repair and final stages of the commit that records it (runs/route4.rst). Sign-off figures are from `signoff run signoff/vds.toml` on that final database and are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,40 +18,43 @@ Figures come from commit 9ffe7b7 unless the row says otherwise. Run place3 is th
 | All-split burst, then steady | 8, then 4 writes a cycle | 8.00, then 4.00 | bench `test=burst` |
 | Rename transfer to queue write | at most 6 cycles | written at edge t+6, checked at the ports as entries out by t+8 | every bench run's latency check passes |
 | Last completion to ROB report | at most 6 cycles | checked as at most 6 | every bench run's latency check passes |
-| Setup, `clk` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +23.7 ps placed; -23.1 ps routed (sign-off); +22.7 ps routed with the setup margin | place3; route1; route2 |
-| Setup, `hclk` at SS | 0 ps | +703 ps placed | place3 |
-| Hold at FF with 8 ps uncertainty | 0 ps | +0.8 ps (sign-off); -1.9 ps on one endpoint | route1; route2 |
-| Port budgets, uncertainty, derates, exceptions | as specified | constraints pass | `signoff --early` on place3 (CI) |
-| Clock insertion delay, every sink | at most 350 ps | 274.6 ps at SS, 172.7 ps at FF (`clk`, project script) | route1 |
-| Clock skew, every sink | at most 80 ps | 45.6 ps at SS, 37.1 ps at FF (`clk`, project script) | route1 |
-| Slew, capacitance, fanout | kit and SDC limits | 6,904 SE pins over the slew limit (`scan_en` unbuffered) | route1; the flow buffers `scan_en` since route2, not yet checked by sign-off |
-| DRC | no class beyond a stock block's | 300 markers of M6.W.2 (power via pads) | route1 |
-| LVS, equivalence, crossings, gate simulation | pass | pass | route1 |
-| SLVT share of cells | at most 28% | 0.0% placed; 0.1% routed | place3; route2 |
-| Utilisation of the final database | 46% | 44.2% placed, sized for 46% after the tree; 47.4% on the first outline | place3; route1 |
-| Core outline | about 1.6:1, long edge north | 170.10 x 106.11 um (1.60) | place3 |
-| Static IR drop per rail, 3 mW a macro | at most 2% | 1.30% (sign-off, workload activity) | route1 |
-| Size | about 50,000 instances, 12 macros | 46,217 placed instances before the tree, 12 macros | place3 |
+| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +18.0 ps, TNS 0 (sign-off) | route4 |
+| Setup, `func` at TT and FF | 0 ps | +254.4 ps at TT, +360.4 ps at FF | route4 |
+| Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +4.5 ps at FF, +9.8 ps at TT, +18.8 ps at SS, TNS 0 (sign-off) | route4 |
+| Setup, `shift` at SS | 0 ps | +708.7 ps | route4 |
+| Port budgets, uncertainty, derates, exceptions | as specified | pass | route4 sign-off; `signoff --early` in CI |
+| Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 271.3 ps at SS, 171.0 ps at FF; `hclk` 82.8 and 50.0 ps (`make clocks`) | route4 |
+| Clock skew, every sink, macros included | at most 80 ps | `clk` 64.6 ps at SS, 48.0 ps at FF; `hclk` 4.1 and 3.8 ps (`make clocks`) | route4 |
+| Slew, capacitance, fanout | kit and SDC limits | pass | route4 sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | route4 sign-off |
+| LVS, equivalence, crossings, gate simulation | pass | pass | route4 sign-off |
+| Static IR drop per rail, 3 mW a macro | at most 2% | 1.38% (workload activity) | route4 sign-off |
+| Power on the workload | reported | 112.4 mW, 89.4 mW of it the macros' planning figure | route4 sign-off |
+| SLVT share of cells | at most 28% | 0.1% | route4 final stage |
+| Utilisation of the final database | 46% | 45.9% | route4 sign-off |
+| Core and die outline | about 1.6:1, long edge north | core 171.774 x 107.19 um, die 179.334 x 114.75 um (20,578.6 um2) | fixed at RTL freeze |
+| Size | about 50,000 instances, 12 macros | 46,652 cells, 2,545 taps and end caps, 12 macros | route4 |
+| Line and branch coverage | at least 90% | 100% of lines, 99.3% of branches | route4 sign-off, and CI |
+| Mutants caught | all | 100% | route4 sign-off, and CI |
+| Scan shift through all 16 chains | pass | pass (`make scan-shift`) | route4 |
+| No control output unknown after reset | pass | pass (`make four-state`, RTL) | route4 |
 
-Sign-off timed both modes (`func`, `shift`) at SS, TT and FF on route1. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, so they are estimates.
+Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, and the macros' power is their planning figure, so those figures are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`, `doc/plan.rst`) and the design review table (`doc/design_review.rst`).
-- The whole RTL at full size, with `LOC_ENTRIES` = 224.
-- The self-checking testbench and its reference model: twelve runs pass under `signoff run --only lock,design,bench`. Mutants (30 of 30 and 20 of 20 caught) and coverage pass (`signoff run --only mutants,coverage`).
-- Constraints for `func` and `shift`, which pass the early sign-off on the placed database.
-- The flow through placement, with scan chains stitched, meeting setup at SS before the tree, and its floorplan, scan shift and four-state reset checks.
-- The outline, derived from the trial tree's growth.
-- Clock trees, timing repair, routing and GDS, run once to the end on the first outline.
+- Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration note (`doc/integration.rst`).
+- RTL freeze at commit 8321e0f, with the outline above (`doc/plan.rst`, "RTL freeze"). A later RTL change needs a reason from a report, a review or a failing test.
+- The self-checking testbench and its reference model: twelve runs pass, with mutants and coverage, in CI and in sign-off.
+- Constraints for `func` and `shift`.
+- The whole flow to GDS: synthesis, floorplan, power grid, placement with scan, clock trees, timing repair, routing, repair on the routed database, fill and GDS, and the hand-off views (`make views`).
+- The project's own checks: floorplan and scan, scan shift, four-state reset, clock insertion and skew.
 
 Open:
-- A full pass on the current outline with the fixes of route2 and the M6 via pads, recorded with `--record`.
-- The items in `signoff/pending` and the hand-off views (abstract, Liberty, SPEF).
-- RTL freeze.
-- The ECO trial runs that set the slack reserve in the admission and steering stages (design review row 15).
+- The ECO slack reserve: the trial patches (run eco) cost more slack in stages A and S than the base holds, so each ECO stage must recover its own cones (`signoff/pending`, `eco_slack_reserve`).
 - Both functional ECOs.
+- DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 
 ## Use
 
@@ -61,7 +64,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage, the four-state reset check, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
-| `make final` | the clock trees, routing, fill and the GDS |
+| `make final` | the clock trees, routing, repair on the routed database, fill and the GDS |
+| `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run (hours, outside CI) |
 | `make bench` | the testbench runs under sign-off |
 | `make model` | the two Murphi protocol models (outside CI) |
@@ -79,6 +83,7 @@ Stages rerun when the content of their inputs or settings changes. The thread co
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks and their make rules |
+| `eco/` | the two functional changes as RTL patches, so far placed only as trials |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
