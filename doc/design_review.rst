@@ -66,7 +66,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - A root at the south centre reaching sinks 170 um away through five buffer levels and a clock gate comes to 320 to 400 ps against the 350 ps limit.
      - medium
      - A trunk on upper layers to the die centre, few clock gates high in the tree, and a trial tree before RTL freeze.
-     - ``make clocks`` on the final database of run route4: 271.3 ps of insertion and 64.6 ps of skew at SS, 171.0 and 48.0 ps at FF, passes; sign-off's clocks check passes. The tree is built from the pin, not from a trunk (plan, "Clock plan")
+     - ``make clocks`` on the final database of run route4: 271.3 ps of insertion and 64.6 ps of skew at SS, 206.6 and 53.7 ps at TT, 171.0 and 48.0 ps at FF, passes; sign-off's clocks check passes. The tree is built from the pin, not from a trunk (plan, "Clock plan")
    * - 12
      - Outline, utilisation and size do not follow from the plan's numbers, and ``LOC_ENTRIES`` moves the count by only about 1,100 instances.
      - medium

@@ -175,7 +175,7 @@ The slack before placement comes from a synthesis with ideal wires. The placed f
 Clock plan
 ----------
 
-Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. On the final database of run route4 the project's clock report reads 271.3 ps of insertion and 64.6 ps of skew for ``clk`` at SS, and 171.0 and 48.0 ps at FF, with the banks inside the flops' spread.
+Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. On the final database of run route4 the project's clock report reads 271.3 ps of insertion and 64.6 ps of skew for ``clk`` at SS, 206.6 and 53.7 ps at TT, and 171.0 and 48.0 ps at FF, with the banks inside the flops' spread.
 
 Power grid
 ----------

@@ -75,6 +75,8 @@ SCAN_CHAINS := 16
 CLOSE_VT_LIST := LVT RVT SLVT
 CLOSE_SLOW_LIBS := $(call corner_libs,$(CLOSE_VT_LIST),SS) $(MACRO_LIBS)
 CLOSE_FAST_LIBS := $(call corner_libs,$(CLOSE_VT_LIST),FF) $(MACRO_LIBS)
+# The clock report also holds the tree to its limits at TT
+CLOSE_TYPICAL_LIBS := $(call corner_libs,$(CLOSE_VT_LIST),TT) $(MACRO_LIBS)
 SHIFT_SDC := constraints/vds_shift.sdc
 CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_$(PRIMARY_TAG)
 CTS_BUFFERS := BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)

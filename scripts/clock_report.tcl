@@ -3,10 +3,23 @@ source flow/timing.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-set ::env(SLOW_LIBS) $::env(CLOSE_SLOW_LIBS)
-set ::env(FAST_LIBS) $::env(CLOSE_FAST_LIBS)
+# CORNERS
+# The limits hold at every corner, so TT is read beside the flow's SS and FF
+suppress_message STA 1111
+suppress_message STA 1212
+suppress_message STA 1140
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners libraries [list $::env(CLOSE_SLOW_LIBS) $::env(CLOSE_TYPICAL_LIBS) $::env(CLOSE_FAST_LIBS)] {
+    foreach library $libraries {
+        read_liberty -corner $corner $library
+    }
+}
+source $::env(RC_TCL)
 set ::clock_tree_built 1
-read_timing
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -22,7 +35,7 @@ if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $stage_dir/clock_report.spef
-    foreach corner {ss ff} {
+    foreach corner $corners {
         read_spef -corner $corner $stage_dir/clock_report.spef
     }
     set source "extracted wires"
@@ -90,7 +103,7 @@ puts $report ""
 
 # REPORT
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
-    foreach corner {ss ff} {
+    foreach corner $corners {
         set section "$clock at [string toupper $corner]"
         if {![dict exists $arrivals [list $clock $corner]]} {
             lappend broken "$section: no sink has an arrival"

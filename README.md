@@ -23,8 +23,8 @@ Figures come from run route4, the pass on the final outline, unless the row says
 | Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +4.5 ps at FF, +9.8 ps at TT, +18.8 ps at SS, TNS 0 (sign-off) | route4 |
 | Setup, `shift` at SS | 0 ps | +708.7 ps | route4 |
 | Port budgets, uncertainty, derates, exceptions | as specified | pass | route4 sign-off; `signoff --early` in CI |
-| Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 271.3 ps at SS, 171.0 ps at FF; `hclk` 82.8 and 50.0 ps (`make clocks`) | route4 |
-| Clock skew, every sink, macros included | at most 80 ps | `clk` 64.6 ps at SS, 48.0 ps at FF; `hclk` 4.1 and 3.8 ps (`make clocks`) | route4 |
+| Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 271.3 ps at SS, 206.6 at TT, 171.0 at FF; `hclk` 82.8, 61.3 and 50.0 ps (`make clocks`) | route4 |
+| Clock skew, every sink, macros included | at most 80 ps | `clk` 64.6 ps at SS, 53.7 at TT, 48.0 at FF; `hclk` 4.1, 3.8 and 3.8 ps (`make clocks`) | route4 |
 | Slew, capacitance, fanout | kit and SDC limits | pass | route4 sign-off |
 | DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | route4 sign-off |
 | LVS, equivalence, crossings, gate simulation | pass | pass | route4 sign-off |
