@@ -56,4 +56,6 @@ placed cells                   46,640            46,652
 
 The project's checks on the final database: ``make clocks`` reads ``clk`` at 271.3 ps of insertion and 64.6 ps of skew at SS, 206.6 and 53.7 ps at TT and 171.0 and 48.0 ps at FF, and ``hclk`` at 82.8 and 4.1 ps at SS, all within 350 and 80 ps. The TT figures come from the clock report of the commit that records this run, which added that corner. ``make four-state``, ``make check-floorplan`` and ``make scan-shift`` (16 chains, 615 edges on each clock) pass. The final stage counts 0.1% SLVT cells. Sign-off reads 100% of lines and 99.3% of branches covered and every mutant caught, 1.38% of static drop and 112.4 mW on the workload, of which 89.4 mW is the macros' planning figure.
 
+A ``make signoff`` from a clean clone of commit 54d5f13 rebuilt every stage on 8 threads. Its placed and tree databases were byte for byte those of this run, its route, repair and final summaries were the same, and sign-off ended ``SIGNOFF PASS vds: 28 passed`` with the same figures (the lock has nothing to compare against outside this checkout).
+
 Not judged by any run: DRC inside the register-file macros, which have no layout in the kit, and the 172 windows of the die that the DRC deck did not draw (it ran on 44 of 216).

@@ -6,7 +6,7 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 ![Routed layout, run route4](runs/route4.png)
 
-A full sign-off run (`signoff run signoff/vds.toml`) on the final database of run route4 gives **SIGNOFF PASS**, with 29 checks passed, none failed and 5 not applicable, and the project's own checks pass on that database. The database was built stage by stage with make, and a `make signoff` from a clean checkout has not been run to its end on this commit. The base revision is closed. The two functional ECOs, and the slack reserve that they need, are open.
+A full sign-off run (`signoff run signoff/vds.toml`) on the final database of run route4 gives **SIGNOFF PASS**, with 29 checks passed, none failed and 5 not applicable, and the project's own checks pass on that database. `make signoff` from a clean clone of commit 54d5f13 rebuilt every stage, gave the same figures and also ended in SIGNOFF PASS (28 passed, the lock comparison not applicable outside this checkout). The base revision is closed. The two functional ECOs, and the slack reserve that they need, are open.
 
 ## Targets and results
 
