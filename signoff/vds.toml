@@ -1,4 +1,4 @@
-include = "signoff/vds.limits.toml"
+include = ["signoff/vds.limits.toml", "signoff/vds.common.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,80 +7,9 @@ synth = "build/vds/synth/vds_synth.v"
 odb = "build/vds/final/vds_final.odb"
 gds = "build/vds/final/vds_final.gds"
 
-# MACROS
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/vds_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vds_shift.sdc"]
-
-[timing]
-max_delay_ns = 1.25                  # every crossing between clk and hclk is bounded to one clk period
-
-# CROSSINGS, HCLK TO CLK
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.count_en*", "u_ahb_regs.count_clear*"]
-to = ["u_perf.u_count_en_sync.stage1*", "u_perf.u_count_clear_sync.stage1*"]
-reason = "the CONTROL bits are static settings, each with its own two-flop synchronizer into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.req*"]
-to = ["u_perf.u_req_sync.stage1*"]
-reason = "the counter read request is a four-phase level handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.index*"]
-to = ["u_perf.snapshot*"]
-reason = "the counter index is held while the request is high, and the snapshot loads only on a newly synchronized request"
-
-# CROSSINGS, CLK TO HCLK
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_perf.ack*"]
-to = ["u_ahb_regs.u_ack_sync.stage1*"]
-reason = "the acknowledge of the counter read is a four-phase level handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_perf.snapshot*"]
-to = ["u_ahb_regs.ahb_hrdata*"]
-reason = "the snapshot is held while the acknowledge is high, and the read data register loads it only once the acknowledge is synchronized"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core*"]
-to = ["u_ahb_regs.u_core_rst_sync.stage1*"]
-reason = "the core reset state is a level that the AHB side reads as STATUS.CORE_RESET"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after global placement, and the RTL leaves scan_in unread and scan_out tied low"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
          "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite inputs that the slave does not need: bursts are taken beat by beat, protection and locking are ignored, SEQ and NONSEQ are treated alike, and CONTROL has two bits"
-
-# POWER
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
