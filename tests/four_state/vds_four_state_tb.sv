@@ -50,6 +50,7 @@ module vds_four_state_tb;
   integer seed = 1;
   bit     core_checked = 1'b0;
   bit     bus_checked = 1'b0;
+  bit     gates = 1'b0;
 
   vds dut (
     .clk           (clk),
@@ -158,6 +159,7 @@ module vds_four_state_tb;
     c1_credit_delay[1] = '0;
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    gates = $test$plusargs("gates");
     repeat (4) @(posedge hclk);
     hresetn <= 1'b1;
     repeat (4) @(posedge clk);
@@ -207,7 +209,9 @@ module vds_four_state_tb;
 
   // CHECKS
   // The core domain is checked from the fourth clk edge after rst_n is first sampled low, the AHB side
-  // from the first hclk edge after hresetn is sampled low.
+  // from the first hclk edge after hresetn is sampled low. In a gate netlist (+gates) each scan_out is
+  // the last flop of its chain, which may hold data that no reset clears, so scan_out is checked on the
+  // RTL only.
   integer core_reset_edges = 0;
   always @(posedge clk) begin
     if (core_reset_edges < 4) begin
@@ -216,10 +220,10 @@ module vds_four_state_tb;
       core_checked <= 1'b1;
       entries <= entries + count(c0_q_valid) + count(c1_q_valid);
       reports <= reports + rob_valid[0] + rob_valid[1];
-      if ((^{ren_ready, c0_q_valid, c1_q_valid, rob_valid, scan_out}) === 1'bx) begin
+      if ((^{ren_ready, c0_q_valid, c1_q_valid, rob_valid, gates ? 16'd0 : scan_out}) === 1'bx) begin
         errors <= errors + 1;
-        $display("unknown core control output at cycle %0d: ren_ready %b c0_q_valid %b c1_q_valid %b rob_valid %b",
-                 cycle, ren_ready, c0_q_valid, c1_q_valid, rob_valid);
+        $display("unknown core control output at cycle %0d: ren_ready %b c0_q_valid %b c1_q_valid %b rob_valid %b scan_out %b",
+                 cycle, ren_ready, c0_q_valid, c1_q_valid, rob_valid, scan_out);
       end
       for (int slot = 0; slot < 4; slot++) begin
         if (c0_q_valid[slot] === 1'b1 && (^c0_q_data[46*slot +: 46]) === 1'bx) begin
