@@ -1,0 +1,27 @@
+# WORST PATHS
+# Reads the final database and the repair SPEF as they stand and never rebuilds them. This file may be
+# read before BUILD and TOP are set, so the paths expand only in the recipe.
+WORST_PATHS_SPEF ?=
+WORST_PATHS_THREADS ?= 4
+worst_paths_odb = $(BUILD)/final/$(TOP)_final.odb
+worst_paths_spef = $(or $(WORST_PATHS_SPEF),$(BUILD)/repair/$(TOP)_repair.spef)
+worst_paths_dir = $(BUILD)/final/worst_paths
+worst_paths_report = $(BUILD)/final/worst_paths.rpt
+
+.PHONY: worst-paths
+
+# One session for each corner, SS for setup and the groups, FF for hold
+worst-paths:
+	@rm -rf $(worst_paths_report) $(worst_paths_dir)
+	@mkdir -p $(worst_paths_dir)
+	@for corner in ss ff; do \
+		CORNER=$$corner DATABASE=$(worst_paths_odb) SPEF=$(worst_paths_spef) THREADS=$(WORST_PATHS_THREADS) \
+		STAGE_DIR=$(worst_paths_dir) BUILD_DIR=$(BUILD) \
+		/usr/bin/time -f "$$corner %e s wall, %M kB peak" -a -o $(worst_paths_dir)/runtime.txt \
+		openroad -no_init -no_splash -exit -threads $(WORST_PATHS_THREADS) scripts/worst_paths.tcl \
+			> $(worst_paths_dir)/$$corner.log 2>&1 \
+		|| { grep -h 'FLOW CHECK FAILED\|ERROR' $(worst_paths_dir)/$$corner.log || true; \
+			echo "worst-paths failed at $$corner, see $(worst_paths_dir)/$$corner.log"; exit 1; }; \
+	done
+	cat $(addprefix $(worst_paths_dir)/,setup.rpt hold.rpt groups.rpt) > $(worst_paths_report)
+	@cat $(worst_paths_report) $(worst_paths_dir)/runtime.txt
