@@ -274,3 +274,73 @@ Control write while a counter read waits                        cannot happen on
 Unsupported size, unaligned or unmapped address                 two-cycle ERROR response
 Counter read during a core reset                                ERROR response
 =============================================================== ==========================================================================
+
+Revisions
+---------
+
+The block is delivered in three revisions with the same ports, pins and timing budgets. The base revision ``vds`` is what the sections above describe. ``vds_eco_a`` and ``vds_eco_b`` each change one rule of the base, and each is made from the base alone, so either can be taken without the other. No revision holds both changes.
+
+========== ============================================================= ================================
+Revision   Change                                                        Seen at
+========== ============================================================= ================================
+vds        none                                                          ``vds``
+vds_eco_a  a non-split op keeps a reserve of two entries for a split op  admission timing, counters
+vds_eco_b  CONTROL bit 2 (BALANCE) steers non-split ops by free entries  CONTROL, steering, counters
+========== ============================================================= ================================
+
+vds_eco_a: reserve for split ops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, the ops of a group are admitted oldest first, and an op is admitted when it and every older op of its group still held fit in queue 0, queue 1 and the pair list. ``vds_eco_a`` adds one condition for a non-split op. Let ``n`` be the queue entries that the op and the older ops of its group still held need in the op's own queue, and ``f`` the free entries of that queue. If ``n + 2 > f``, that is, if the op would leave fewer than two free entries in its queue, the op is admitted only when no split op follows it among the ops of its group still held. Otherwise the rule of the base applies unchanged.
+
+The free count ``f`` is the one that the base's admission uses. For an op tried in the cycle that ends at edge ``a``, ``f`` is ``QUEUE_ENTRIES`` less the queue's entries admitted at earlier edges, plus those of them that were valid on ``c*_q_valid`` in a cycle that ended at edge ``a - 2`` or earlier. An entry is admitted three edges before its bank write.
+
+- An op that is not admitted stops the group there, as in the base. The ops held behind it wait with it and are tried again in the next cycle, when the same rule is applied to what is still held.
+- The reserve is kept only in the non-split op's own queue. The other queue, and the pair list, are judged as in the base.
+- A split op, and a non-split op that is the youngest op still held, are admitted as in the base.
+- The rule only delays ops. Order, payloads, pair numbers, locations and reports are those of the base. The counters see the delay, so ``COUNT_STALLS`` and the queue write counts at a given cycle can differ from the base.
+
+Cases, for a group still held in A (``N0`` and ``N1`` are non-split ops for queue 0 and queue 1, ``S`` a split op, pairs free unless stated):
+
+=========================== ======================== ================================================
+Group, oldest first         Free entries             Admitted in this cycle
+=========================== ======================== ================================================
+N0, S                       queue 0: 2, queue 1: 10  none; N0 would leave 1 entry with S behind it
+N0, S                       queue 0: 3, queue 1: 10  N0 and S; N0 leaves 2, and S then needs 2 of 3
+N0, S                       queue 0: 3, queue 1: 0   N0 only; S waits for queue 1
+N0, N0                      queue 0: 2               both; no split op follows
+S, N0                       queue 0: 2, queue 1: 10  S and N0; no split op follows N0
+N1, S                       queue 0: 2, queue 1: 2   none; N1 would leave 1 entry in queue 1
+N1, S                       queue 0: 2, queue 1: 10  N1 and S; queue 1 keeps its reserve
+N0, N1, S                   queue 0: 2, queue 1: 3   none; N0 would leave 1 entry with S behind it
+N0, S                       queue 0: 10, pairs: 0    N0 only; the pair list has no reserve
+=========================== ======================== ================================================
+
+The entries return as the clusters take them, so a group held by the reserve always moves on.
+
+vds_eco_b: balance steering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vds_eco_b`` adds bit 2 to CONTROL:
+
+====== ============ ====== ===========================================================================
+Bit    Name         Reset  Description
+====== ============ ====== ===========================================================================
+0      COUNT_EN     1      the counters count
+1      COUNT_CLEAR  0      the counters are held at 0
+2      BALANCE      0      non-split ops go to the queue with more free entries
+31:3                0      reserved, read 0, writes ignored
+====== ============ ====== ===========================================================================
+
+BALANCE lives in the ``hclk`` domain like the other CONTROL bits. ``hresetn`` clears it, and a core reset alone leaves it as it is. It reaches the core domain through its own two-flop synchronizer, two to three ``clk`` cycles after the write's data phase. A group transferred three or more ``clk`` cycles after that data phase is steered by the new value. A group transferred earlier may be steered by either value, because it can wait in the steering stage. The synchronized copy is cleared while the core domain is in reset and is released with the rest of the core domain, so it holds CONTROL.BALANCE again before the first group transferred after the reset is steered.
+
+While the synchronized copy is 1, every non-split op goes to queue 1 if queue 1 has more free entries than queue 0, and to queue 0 otherwise, so equal free counts choose queue 0. The free counts are those of the admission stage one cycle before the group is steered, and they see entries sent to a cluster two cycles late. All non-split ops of one group therefore go to the same queue. The sources of the op, and the locations that they hold, are not read.
+
+- Split ops are not affected. Their halves go to both clusters and take a pair as in the base.
+- The location table still records every choice. A non-split op steered by BALANCE leaves its destination held in the cluster that it went to, so ops after BALANCE is cleared follow the locations that the balanced ops left.
+- A group is steered in the cycle in which it leaves the steering stage, with the synchronized bit of that cycle. Every op of a group is therefore steered by one rule, even when BALANCE changes while the group waits there.
+- With BALANCE at 0 the block is the base.
+
+A change of BALANCE, by a write or by an AHB reset, reaches the steering two to three ``clk`` cycles after the ``hclk`` edge at which the register changes. Because the ports do not show when a group is steered, either rule is correct for a group that is inside the block when the register changes, as long as every non-split op of the group follows the same rule. A testbench takes the queue of each such op from ``c*_q_data`` and records it as the location of the op's destination.
+
+Because the choice follows the free counts, the cluster of a non-split op depends on stalls, credits and completions while BALANCE is 1, unlike the base. A source is looked up as in the base, and the order of entries in each queue is still program order.

@@ -1,6 +1,5 @@
-diff -u a/rtl/vds.sv b/rtl/vds.sv
---- a/rtl/vds.sv
-+++ b/rtl/vds.sv
+--- a/rtl/vds.sv	2026-12-23 00:53:17.528788077 +0000
++++ b/rtl/vds.sv	2026-12-23 00:53:17.534865904 +0000
 @@ -102,6 +102,7 @@
    logic [27:0]  admit_queue0_position;
    logic [27:0]  admit_queue1_position;
@@ -42,9 +41,8 @@ diff -u a/rtl/vds.sv b/rtl/vds.sv
      .req            (count_req),
      .index          (count_index),
      .ack_async      (count_ack),
-diff -u a/rtl/vds_ahb_regs.sv b/rtl/vds_ahb_regs.sv
---- a/rtl/vds_ahb_regs.sv
-+++ b/rtl/vds_ahb_regs.sv
+--- a/rtl/vds_ahb_regs.sv	2026-12-23 00:53:17.528882514 +0000
++++ b/rtl/vds_ahb_regs.sv	2026-12-23 00:53:17.535151108 +0000
 @@ -20,6 +20,7 @@
    output logic        ahb_hresp,
    output logic        count_en,
@@ -95,9 +93,8 @@ diff -u a/rtl/vds_ahb_regs.sv b/rtl/vds_ahb_regs.sv
      end
    end
  
-diff -u a/rtl/vds_alloc.sv b/rtl/vds_alloc.sv
---- a/rtl/vds_alloc.sv
-+++ b/rtl/vds_alloc.sv
+--- a/rtl/vds_alloc.sv	2026-12-23 00:53:17.528935984 +0000
++++ b/rtl/vds_alloc.sv	2026-12-23 00:53:17.535349579 +0000
 @@ -33,6 +33,7 @@
    output logic [27:0]  admit_queue1_position,
    output logic [31:0]  admit_pair,              // slot i at [8*i +: 8]
@@ -122,9 +119,8 @@ diff -u a/rtl/vds_alloc.sv b/rtl/vds_alloc.sv
        pair_free <= pair_free + {7'd0, pairs_returned} - {6'd0, pairs_used};
        queue0_tail <= queue0_tail + {4'd0, queue0_used};
        queue1_tail <= queue1_tail + {4'd0, queue1_used};
-diff -u a/rtl/vds_steer.sv b/rtl/vds_steer.sv
---- a/rtl/vds_steer.sv
-+++ b/rtl/vds_steer.sv
+--- a/rtl/vds_steer.sv	2026-12-23 00:53:17.529504909 +0000
++++ b/rtl/vds_steer.sv	2026-12-23 00:53:17.706214452 +0000
 @@ -18,6 +18,8 @@
    output logic [31:0]  write_index,
    output logic [7:0]   write_location,
@@ -151,20 +147,16 @@ diff -u a/rtl/vds_steer.sv b/rtl/vds_steer.sv
    assign s_full = s_valid[0];
    assign s_leave = s_full & ~buffer_full;
    assign head_take = head_valid[0] & ~(s_full & buffer_full);
-@@ -187,10 +199,12 @@
-     end
-   end
- 
--  assign chosen0 = g_slot[0].guess_choice[0];
--  assign chosen1 = g_slot[1].guess_choice[chosen0];
--  assign chosen2 = g_slot[2].guess_choice[{chosen1, chosen0}];
--  assign chosen3 = g_slot[3].guess_choice[{chosen2, chosen1, chosen0}];
+@@ -191,7 +203,11 @@
+   assign chosen1 = g_slot[1].guess_choice[chosen0];
+   assign chosen2 = g_slot[2].guess_choice[{chosen1, chosen0}];
+   assign chosen3 = g_slot[3].guess_choice[{chosen2, chosen1, chosen0}];
+-  assign cluster = {chosen3, chosen2, chosen1, chosen0};
++
 +  // With BALANCE set every non-split op goes to the queue with more free entries, and the
-+  // table still records that choice. Split ops ignore their choice.
-+  assign chosen0 = balance ? queue1_more_free : g_slot[0].guess_choice[0];
-+  assign chosen1 = balance ? queue1_more_free : g_slot[1].guess_choice[chosen0];
-+  assign chosen2 = balance ? queue1_more_free : g_slot[2].guess_choice[{chosen1, chosen0}];
-+  assign chosen3 = balance ? queue1_more_free : g_slot[3].guess_choice[{chosen2, chosen1, chosen0}];
-   assign cluster = {chosen3, chosen2, chosen1, chosen0};
++  // table still records that choice. Split ops ignore their choice. The select follows the
++  // chain, so the chain keeps its length.
++  assign cluster = balance ? {4{queue1_more_free}} : {chosen3, chosen2, chosen1, chosen0};
  
    // TABLE WRITES
+   for (genvar k = 0; k < 4; k++) begin : g_write
