@@ -8,13 +8,14 @@ proc check_view {file} {
 }
 
 # VIEW
-# A timing model (ss, ff) or a mode's constraints (func, shift). Each model session loads its own
-# corner alone, because with both corners loaded write_timing_model gives the fast model the slow
-# clock-to-output.
+# A timing model (ss, tt, ff) or a mode's constraints (func, shift). Each model session loads its own
+# corner alone, because with several corners loaded write_timing_model gives the faster models the slow
+# clock-to-output. The constraints keep SS and FF, so that the register that the port budgets refer to
+# lies near the mean clock arrival at both.
 set view $::env(VIEW)
-set libraries [dict create ss $::env(CLOSE_SLOW_LIBS) ff $::env(CLOSE_FAST_LIBS)]
+set libraries [dict create ss $::env(CLOSE_SLOW_LIBS) tt $::env(CLOSE_TYPICAL_LIBS) ff $::env(CLOSE_FAST_LIBS)]
 switch $view {
-    ss - ff {
+    ss - tt - ff {
         set corners $view
         set sdc_files $::env(SDC_FILES)
     }
@@ -27,7 +28,7 @@ switch $view {
         set sdc_files $::env(SHIFT_SDC)
     }
     default {
-        fail "VIEW is '$view', not one of ss, ff, func or shift"
+        fail "VIEW is '$view', not one of ss, tt, ff, func or shift"
     }
 }
 
@@ -44,19 +45,53 @@ foreach corner $corners {
 }
 
 # PARASITICS
-set spef $stage_dir/$top.spef
+# Those of the last routing, which the repair stage extracted and timed. Fill is the only change since.
+set spef $build_dir/repair/$top\_repair.spef
 check_view $spef
 proc read_parasitics {} {
     foreach corner $::corners {
         read_spef -corner $corner $::spef
     }
 }
+utl::teeStringBegin
 read_parasitics
+set log [utl::teeStringEnd]
+if {[regexp {WARNING STA-\d+\] [^\n]*not found[^\n]*} $log line]} {
+    fail "$spef does not match the final database: $line"
+}
+
+# Every driver must be annotated, except an input port that nothing reads
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [split [utl::redirectStringEnd] "\n"]
+set counted 0
+set unannotated {}
+foreach line $annotation {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        incr counted
+        if {$count > 0} {
+            fail "$spef leaves $count drivers partly unannotated"
+        }
+    } elseif {[regexp {^Found \d+ unannotated drivers} $line]} {
+        incr counted
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [llength [[$port getNet] getITerms]] > 0} {
+            lappend unannotated $name
+        }
+    }
+}
+if {$counted != 2} {
+    fail "report_parasitic_annotation gave no counts to check"
+}
+if {[llength $unannotated] > 0} {
+    fail "$spef has no parasitics for [llength $unannotated] loaded drivers, for example [lrange $unannotated 0 4]"
+}
 
 # CONSTRAINTS
 # write_timing_model adds the clock port's driving cell to every arc, so the models read a copy of
 # the functional constraints without set_driving_cell. A continued command is dropped whole.
-if {$view in {ss ff}} {
+if {$view in {ss tt ff}} {
     set copies {}
     foreach sdc $sdc_files {
         set copy $stage_dir/work/[file rootname [file tail $sdc]]_$view\_undriven.sdc

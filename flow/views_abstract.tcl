@@ -1,24 +1,13 @@
 source flow/common.tcl
 load_stage final
 
-proc check_view {file} {
-    if {![file exists $file] || [file size $file] == 0} {
-        fail "$file was not written or is empty"
-    }
-}
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $stage_dir/$top.spef
-write_spef $spef
-check_view $spef
-
 # ABSTRACT
 # Every layer that holds a shape is blocked over the whole outline, so nothing is routed across the block
 set lef $stage_dir/$top.lef
 write_abstract_lef -bloat_occupied_layers $lef
-check_view $lef
+if {![file exists $lef] || [file size $lef] == 0} {
+    fail "$lef was not written or is empty"
+}
 
 # Every port must be a pin, and the supplies must come out on M9
 set text [read [open $lef]]
