@@ -3,6 +3,7 @@ include flow/settings.mk
 -include mk/checks.mk
 -include mk/ci.mk
 -include mk/views.mk
+-include mk/paths.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -23,7 +24,7 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE MACRO_HALO PAIR_CHANNEL P
 export PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT MACRO_NAMES
 export CLOSE_SLOW_LIBS CLOSE_FAST_LIBS CLOSE_TYPICAL_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_FEED_LEVEL SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RCX_RULES ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
-export ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM
+export ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM ECO_REPAIR_ROUNDS
 export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
@@ -51,8 +52,9 @@ cts_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS CT
 route_inputs := $(BUILD)/cts/$(TOP)_cts.odb $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/route.tcl
 route_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
 
-repair_inputs := $(BUILD)/route/$(TOP)_route.odb $(BUILD)/route/$(TOP)_route.spef $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl flow/repair.tcl
-repair_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM ROUTE_END_ITERATION
+repair_inputs := $(BUILD)/route/$(TOP)_route.odb $(BUILD)/route/$(TOP)_route.spef $(SDC_FILES) $(SHIFT_SDC) flow/common.tcl flow/timing.tcl \
+	$(if $(ECO),flow/reroute.tcl flow/eco_repair.tcl,flow/repair.tcl)
+repair_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM ROUTE_END_ITERATION $(if $(ECO),ECO_REPAIR_ROUNDS)
 
 final_inputs := $(BUILD)/repair/$(TOP)_repair.odb flow/common.tcl flow/final.tcl
 final_settings := THREADS FILL_CELLS TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SLVT_LIMIT_PCT
@@ -73,8 +75,10 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP)_pdn.odb FORCE
 	$(call write_stamp,place)
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP)_place.odb FORCE
 	$(call write_stamp,cts)
+ifndef ECO
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP)_cts.odb FORCE
 	$(call write_stamp,route)
+endif
 $(BUILD)/repair/inputs.sha: $(BUILD)/route/$(TOP)_route.odb FORCE
 	$(call write_stamp,repair)
 $(BUILD)/final/inputs.sha: $(BUILD)/repair/$(TOP)_repair.odb FORCE
@@ -101,11 +105,13 @@ $(BUILD)/place/$(TOP)_place.odb: $(BUILD)/place/inputs.sha
 $(BUILD)/cts/$(TOP)_cts.odb: $(BUILD)/cts/inputs.sha
 	$(call openroad_stage,cts)
 
+ifndef ECO
 $(BUILD)/route/$(TOP)_route.odb: $(BUILD)/route/inputs.sha
 	$(call openroad_stage,route)
+endif
 
 $(BUILD)/repair/$(TOP)_repair.odb: $(BUILD)/repair/inputs.sha
-	$(call openroad_stage,repair)
+	$(call openroad_stage,$(if $(ECO),eco_repair,repair))
 
 $(BUILD)/final/$(TOP)_final.odb $(BUILD)/final/$(TOP)_final.gds $(BUILD)/final/$(TOP)_final.v &: $(BUILD)/final/inputs.sha
 	$(call openroad_stage,final)
@@ -128,7 +134,8 @@ $(BUILD)/%/clocks.rpt: $(BUILD)/%/$(TOP)_$$*.odb $(SDC_FILES) flow/common.tcl fl
 		-threads $(THREADS) scripts/clock_report.tcl 2>&1 | tee $(@D)/clock_report.log > /dev/null
 	@tail -n +2 $@
 
-clocks: $(BUILD)/cts/clocks.rpt $(BUILD)/final/clocks.rpt
+# A revision made by an ECO has no tree stage of its own
+clocks: $(if $(ECO),,$(BUILD)/cts/clocks.rpt) $(BUILD)/final/clocks.rpt
 
 # CHECKS
 ci-flow: place
@@ -148,3 +155,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# The late changes' rules name BUILD and TOP as they are set above
+include mk/eco.mk

@@ -59,6 +59,7 @@ CORE_WIDTH := 171.774
 CORE_HEIGHT := 107.19
 CORE_MARGIN := 4
 PLACED_UTILISATION_PCT := 43.4
+FINAL_UTILISATION_PCT := 46
 TAP_DISTANCE := 25
 MACRO_HALO := 2.0
 PAIR_CHANNEL := 10.0
@@ -101,6 +102,9 @@ ROUTED_HOLD_MARGIN_PS := 5
 ROUTED_SLEW_MARGIN_PCT := 5
 # Cells within this reach of a new or resized cell are routed again as well
 ROUTED_REROUTE_REACH_UM := 0.3
+# An ECO's repair estimates the nets it changes from placement, which read 65 ps better than the wires
+# routed after it on ECO (b), so it runs again on the new extraction up to this many times
+ECO_REPAIR_ROUNDS := 3
 
 # FINISHING
 # The banks have no layout in the kit, so their cells stay empty in the GDS

@@ -9,12 +9,21 @@ ci-bench:
 early: place
 	signoff run signoff/vds.toml -j $(THREADS) --early $(BUILD)/place/$(TOP)_place.odb --out build/signoff-early
 
-ci: ci-bench four-state four-state-bad ci-flow early check-floorplan check-floorplan-bad scan-shift
+ci: ci-bench four-state four-state-bad ci-flow four-state-netlist four-state-netlist-bad early check-floorplan check-floorplan-bad scan-shift
 
 # FOUR-STATE RESET CHECK
 # Icarus, with every register unknown at the start. four-state-bad removes the reset of the queue's
-# valid register in a copy of the RTL and must fail.
-.PHONY: four-state four-state-bad
+# valid register in a copy of the RTL and must fail. The netlist checks run the same bench on gates with
+# the kit's cell models. four-state-netlist-bad ties the data input of one valid flop to its own output
+# in a copy of the netlist, so that the flop keeps its unknown start value, and must fail on it.
+NETLIST ?= $(BUILD)/synth/$(TOP)_synth.v
+FOUR_STATE_BAD_FLOP := u_queue0.q_valid[0]_reg
+FOUR_STATE_BAD_DIR := build/four_state_gl_bad
+
+# The default netlist is built first. One named on the command line is taken as it is.
+four_state_netlist_source := $(if $(filter command line environment,$(origin NETLIST)),,synth)
+
+.PHONY: four-state four-state-bad four-state-netlist four-state-netlist-bad four-state-final
 four-state:
 	scripts/four_state.sh build/four_state
 
@@ -25,8 +34,33 @@ four-state-bad:
 	sed -i "/q_valid <= '0;/d" build/four_state_bad/rtl/vds_dqueue.sv
 	! scripts/four_state.sh build/four_state_bad build/four_state_bad/rtl
 
+four-state-netlist: $(four_state_netlist_source)
+	scripts/four_state.sh --netlist $(NETLIST) build/four_state_gl/$(basename $(notdir $(NETLIST)))
+
+four-state-final: final
+	scripts/four_state.sh --netlist $(BUILD)/final/$(TOP)_final.v build/four_state_gl/$(TOP)_final
+
+four-state-netlist-bad: $(four_state_netlist_source)
+	rm -rf $(FOUR_STATE_BAD_DIR)
+	mkdir -p $(FOUR_STATE_BAD_DIR)
+	scripts/four_state_drop_reset.py $(NETLIST) '$(FOUR_STATE_BAD_FLOP)' $(FOUR_STATE_BAD_DIR)/netlist.v
+	@if scripts/four_state.sh --netlist $(FOUR_STATE_BAD_DIR)/netlist.v $(FOUR_STATE_BAD_DIR) \
+		> $(FOUR_STATE_BAD_DIR)/four_state.log 2>&1; then \
+		echo "FOUR-STATE-NETLIST-BAD FAILED: the check passed a valid flop without reset"; exit 1; \
+	fi; \
+	grep -m 1 '^unknown core control output' $(FOUR_STATE_BAD_DIR)/seed1.log || true; \
+	grep '^FOUR-STATE FAIL' $(FOUR_STATE_BAD_DIR)/four_state.log || true; \
+	if ! grep -qE '^unknown core control output .* c0_q_valid [01x]{3}x ' $(FOUR_STATE_BAD_DIR)/seed1.log \
+		|| ! grep -qE '^FOUR-STATE FAIL: [0-9]+ unknown values' $(FOUR_STATE_BAD_DIR)/seed1.log; then \
+		echo "FOUR-STATE-NETLIST-BAD FAILED: the check failed, but not on an unknown c0_q_valid[0]"; exit 1; \
+	fi; \
+	rm -f $(FOUR_STATE_BAD_DIR)/netlist.v $(FOUR_STATE_BAD_DIR)/four_state.vvp; \
+	echo "FOUR-STATE-NETLIST-BAD PASSED: the check fails on the flop without reset"
+
 # SIGN-OFF
-# Every stage to GDS, the project's own checks, then the whole sign-off run
+# Every stage to GDS, the project's own checks, then the whole sign-off run, for the base and then for
+# each late change
 .PHONY: signoff
-signoff: final clocks four-state check-floorplan scan-shift
+signoff: final clocks four-state four-state-final check-floorplan scan-shift worst-paths
 	signoff run signoff/vds.toml -j $(THREADS) --out build/signoff/vds
+	$(MAKE) --no-print-directory $(addprefix signoff-eco-,$(ECO_NAMES))

@@ -1,0 +1,1 @@
+rtl/vds_alloc.sv u_alloc.slot_fits
