@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it by hand. A second reading of the revised plan added rows 14 to 17. Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the test or run that covers it. A bench run is named by its plusargs (``test=NAME``). "Passes" means that it was seen to pass at the commit that changed this table, and "open" that the covering test or run is not made yet.
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it by hand. A second reading of the revised plan added rows 14 to 17, and a reading of the two late changes, by a reviewer who had no part in them, added rows 18 to 23. Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the test or run that covers it. A bench run is named by its plusargs (``test=NAME``). "Passes" means that it was seen to pass at the commit that changed this table, and "open" that the covering test or run is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,33 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - medium
      - ``rst_n`` is held for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles. The bench asserts both and tests at the minimum.
      - assertions on the stimulus in every run, and ``test=core_reset`` and ``test=ahb_reset`` at the minimum widths, pass
+   * - 18
+     - The testbench of the base fails on both revisions, and nothing tests the new rules: under ECO (a) ``test=core_reset`` reads 159 queue 1 writes where the base model expects 160, and under ECO (b) ``test=registers`` reads CONTROL as 5 where it expects 1.
+     - high
+     - Each revision has a bench and model patch (``eco/a/bench.patch``, ``eco/b/bench.patch``) written from the interface note, with directed cases inside the ``cases`` and ``registers`` runs.
+     - sign-off's bench, mutants and coverage on each revision (twelve runs pass, 30 of 30 mutants caught, 100% of lines)
+   * - 19
+     - The nets that the plan patches (``slot_fits``, ``chosen0`` to ``chosen3``) do not exist in the flat frozen netlist, so the plan gives no place to make the change and no way to size it.
+     - medium
+     - The ECO stage finds them by function. A marked synthesis keeps the changed RTL signals, the base nets with their old function are proved equal with z3, and the new function goes in front of them. Every endpoint that the edits reach is proved equal to the resynthesized patched netlist.
+     - ``cones.rpt`` of each revision (every touched endpoint proved) and sign-off's equivalence on each revision
+   * - 20
+     - BALANCE cannot be checked from the ports around a change or an AHB reset, because a group waits in steering for as long as A stalls.
+     - medium
+     - The interface note says that a group inside the block when the register changes may follow either rule, that every op of a group follows one rule, and that a group transferred three or more cycles after the write follows the new value.
+     - ECO (b) bench, ``test=registers`` and ``test=cases`` (changes under traffic accepted under either rule, one rule a group checked), pass
+   * - 21
+     - The free count of the reserve rule is not defined at the ports, yet the bench checks the queue write counters to the exact write.
+     - medium
+     - The interface note defines the free count from the entries admitted and the entries sent two cycles before.
+     - ECO (a) bench, ``test=cases`` (both queues at exactly 2 and 3 free, with and without a split op behind), pass
+   * - 22
+     - The freeze condition was judged against the block's worst slack, a scoreboard path, not against the slack of stages A and S.
+     - low
+     - The slack of each stage is measured on the frozen database (``make worst-paths``), and each patch's cost is measured by its own ECO stage.
+     - runs freeze, eco_a and eco_b; the condition is listed in ``signoff/pending`` while unmet
+   * - 23
+     - The BALANCE select sits inside the steering chain, so with BALANCE at 0 each slot's choice gains a select, four in series from slot 0 to slot 3.
+     - low
+     - The select follows the chain in ``eco/b/rtl.patch``. In the ECO the select goes in front of each choice's base net, and the chain's own loads keep the old function.
+     - run eco_b (stage S slack before and after) and sign-off's equivalence on the revision

@@ -212,14 +212,12 @@ Where the documents were silent the models take these choices. The model allocat
 Late changes
 ------------
 
-Two functional changes will come after netlist freeze, each as a script on the routed database.
+Two functional changes come after netlist freeze, each as a script on the routed database (interface note, "Revisions").
 
-- ECO (a) lets a non-split op take a queue's last two free entries only when no split op follows it in its group. It changes the admit condition, which is one signal a slot (``slot_fits`` in ``vds_alloc``), and adds a check of the later slots' split marks and a compare against a reserve of two.
-- ECO (b) adds a CONTROL bit, synchronized into ``clk``, that steers non-split ops to the cluster with more free entries and ignores their sources. It adds a synchronizer, a compare of A's two free counts registered for S, and a mux in front of each slot's choice (``chosen0`` to ``chosen3`` in ``vds_steer``).
+- ECO (a) lets a non-split op take a queue's last two free entries only when no split op follows it in its group. It changes the admit condition of each slot (``slot_fits`` in ``vds_alloc``) by one more term, a compare of the slot's queue need plus two against the free count, gated by the later slots' split marks.
+- ECO (b) adds CONTROL bit 2 (BALANCE), synchronized into ``clk``, a registered compare of A's two free counts, and a select after the steering chain that sends every non-split op of the group to the queue with more free entries (``cluster`` in ``vds_steer``). The select follows the chain, so the chain keeps its length.
 
-Both lengthen exactly the A and S stages, which are the tightest in the block. Both patches are therefore to be synthesized and placed as trials before RTL freeze, and base slack in A and S at least equal to their measured increase is a condition of netlist freeze. New flops join the nearest clock leaf of their own clock and a scan chain of that clock. Neither change needs spare cells, because the rows at 46% have room beside their fan-in.
-
-Both patches were synthesized and placed as trials (run eco, patches in ``eco/``). Each trial synthesizes the whole block again, so its figures mix the patch's cost with the spread of a new mapping. ECO (a), which leaves S alone, still moved S by 34 ps. The largest losses were 60.0 ps in A and 34.0 ps in S for ECO (a), and 28.9 and 29.4 ps for ECO (b). The routed base holds +18.0 ps of setup at SS and uses 0.1% SLVT cells against a limit of 28%, so the condition is not met as measured. Each ECO stage must recover its own cones by sizing and threshold swaps after the patch, and the condition stays open until it does.
+Both lengthen the A and S stages. Base slack in A and S at least equal to each patch's measured cost is a condition of netlist freeze. New flops join the nearest clock leaf of their own clock and a scan chain of that clock. Neither change needs spare cells, because the rows at 46% have room beside their fan-in.
 
 RTL freeze
 ----------
@@ -234,4 +232,38 @@ Die                          179.334 x 114.75 um
 Die area                     20,578.6 um2
 Utilisation, final database  45.9% (run route4)
 ============================ =====================
+
+Netlist freeze
+--------------
+
+The netlist is frozen with the final database of run route4, which ``make final`` rebuilds from the RTL and flow scripts of this commit unchanged since RTL freeze. Both late changes start from that database (``build/vds/final/vds_final.odb``), and the base's scripts stay as they are, so ``make`` still rebuilds it.
+
+Each patch's cost was measured the way its ECO is made: the patched RTL is synthesized with the base's script, only the changed logic is carried into a copy of the routed base (below), the new cells are placed beside their fan-in with the rest locked and routed, and the copy is timed at SS on its extracted wires before any repair. The stages are those of ``make worst-paths``: A ends in ``u_alloc``, S in ``u_steer`` and the table, and the A loop starts and ends in A.
+
+======================== ============== ============== ==============
+Worst setup slack at SS  A              A loop         S
+======================== ============== ============== ==============
+Base (run route4)        +77.0 ps       +77.0 ps       +30.8 ps
+ECO (a), routed          -144.4 ps      -144.4 ps      +30.7 ps
+Cost of ECO (a)          221.4 ps       221.4 ps       0.1 ps
+ECO (b), routed          -335.4 ps      +72.2 ps       -299.7 ps
+Cost of ECO (b)          412.4 ps       4.8 ps         330.5 ps
+======================== ============== ============== ==============
+
+ECO (a) adds 87 cells and removes 8, and ECO (b) adds 246 cells, four of them flops, and removes 19. The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout. The base holds less than either cost, in A for (a) and in A and S for (b), so the freeze condition is not met as measured. It stays open in ``signoff/pending``. No repair of the base was tried for it, because a new base database would also be a new start for both ECOs, and the ECO stages' own repair (sizing and threshold swaps on the touched cones, below) is what closes each revision.
+
+Revisions
+---------
+
+``make eco-a`` and ``make eco-b`` build the two revisions in ``build/vds_eco_a`` and ``build/vds_eco_b``, one script a step:
+
+- ``scripts/eco_source.sh`` applies ``eco/NAME/*.patch`` (RTL, reference model and bench) to a copy of the sources.
+- ``flow/synth.tcl`` synthesizes the patched RTL as it does the base. This netlist is the one that equivalence compares against.
+- ``scripts/eco_mark.sh`` synthesizes the base's RTL and the patched RTL once more, with the signals named in ``eco/NAME/points`` kept, so that the old and new function of each change point has a net.
+- ``flow/eco_dump.tcl`` writes the connectivity of the base's final database and of the three netlists, and ``scripts/eco_cones.py`` works out the edits. It finds each change point in the base by the signature of its old function on 8,192 input patterns, keeps only nets that read the same registers and that z3 proves equal, and puts the new function in front of it: a select where the change is one new register's choice, an AND or OR with one new term, or else a copy of the marked netlist's cone. Base nets with the same signature and support serve the copies, and buffers are not copied. The loads of a point that lead only to another point keep the old function, so chains of points do not grow. Every endpoint that the edits reach is then proved equal to the resynthesized patched netlist with z3, and the script fails otherwise.
+- ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked, hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor. It then routes the changed nets and their neighbours.
+- ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed.
+- ``flow/final.tcl`` adds fill and writes the GDS, as for the base.
+
+Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,209 instances.
 

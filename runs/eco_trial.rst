@@ -60,3 +60,5 @@ Commands
         stage-slack DATABASE=<placed database> THREADS=4
 
 Each placement took 507 to 652 s on 4 threads. Not run: both patches together, a second trial of each patch to measure the spread, the clock tree, routing, hold, sign-off, gate-level simulation and any test of the new behaviour.
+
+The trial script was later replaced by the ECO stages (``make eco-a``, ``make eco-b``), which measure each patch on the routed base instead (runs eco_a and eco_b), and ``scripts/stage_slack.tcl`` by ``make worst-paths``.

@@ -6,11 +6,21 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 ![Routed layout, run route4](runs/route4.png)
 
-A full sign-off run (`signoff run signoff/vds.toml`) on the final database of run route4 gives **SIGNOFF PASS**, with 29 checks passed, none failed and 5 not applicable, and the project's own checks pass on that database. `make signoff` from a clean clone of commit 54d5f13 rebuilt every stage, gave the same figures and also ended in SIGNOFF PASS (28 passed, the lock comparison not applicable outside this checkout). The base revision is closed. The two functional ECOs, and the slack reserve that they need, are open.
+The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
-## Targets and results
+Release 1.0 is commit RELEASE_COMMIT. Its figures come from the runs named below, on the databases that the committed flow builds.
 
-Figures come from run route4, the pass on the final outline, unless the row says otherwise: the flow of commit 9ab780e to routing, then the repair and final stages of the commit that records it (runs/route4.rst). Sign-off figures are from `signoff run signoff/vds.toml` on that final database and are recorded in `runs/signoff.csv`.
+| Revision | Sign-off | Record |
+|---|---|---|
+| `vds` | **SIGNOFF PASS**, 28 checks passed, none failed, 6 not applicable (`signoff run signoff/vds.toml --record`) | `runs/route4.rst`, `runs/freeze.rst` |
+| `vds_eco_a` | ECO_A_VERDICT | `runs/eco_a.rst` |
+| `vds_eco_b` | ECO_B_VERDICT | `runs/eco_b.rst` |
+
+RELEASE_SENTENCE
+
+## Targets and results of the base
+
+Figures come from run route4, the pass on the final outline: the flow of commit 9ab780e to routing, then the repair and final stages (`runs/route4.rst`). Sign-off figures are from `signoff run signoff/vds.toml --record` on that final database, rerun at commit FIGURES_COMMIT with the outline goal of RTL freeze, and are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,44 +39,53 @@ Figures come from run route4, the pass on the final outline, unless the row says
 | DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | route4 sign-off |
 | LVS, equivalence, crossings, gate simulation | pass | pass | route4 sign-off |
 | Static IR drop per rail, 3 mW a macro | at most 2% | 1.38% (workload activity) | route4 sign-off |
-| Power on the workload | reported | 112.4 mW, 89.4 mW of it the macros' planning figure | route4 sign-off |
+| Power on the workload, TT | reported | 112.4 mW: macros 89.4 (their own typical Liberty power and the 3 mW a macro, 36.0 mW, that sign-off adds), sequential 9.5, combinational 7.2, clock 6.3; by kind, internal 65.9, switching 8.9, leakage 1.6, with the 36.0 mW added | route4 sign-off |
 | SLVT share of cells | at most 28% | 0.1% | route4 final stage |
 | Utilisation of the final database | 46% | 45.9% | route4 sign-off |
-| Core and die outline | about 1.6:1, long edge north | core 171.774 x 107.19 um, die 179.334 x 114.75 um (20,578.6 um2) | fixed at RTL freeze |
+| Core and die outline | about 1.6:1, long edge north | core 171.774 x 107.19 um, die 179.334 x 114.75 um (20,578.6 um2, the locked goal) | fixed at RTL freeze |
 | Size | about 50,000 instances, 12 macros | 46,652 cells, 2,545 taps and end caps, 12 macros | route4 |
 | Line and branch coverage | at least 90% | 100% of lines, 99.3% of branches | route4 sign-off, and CI |
 | Mutants caught | all | 100% | route4 sign-off, and CI |
 | Scan shift through all 16 chains | pass | pass (`make scan-shift`) | route4 |
-| No control output unknown after reset | pass | pass (`make four-state`, RTL) | route4 |
+| No control output unknown after reset | pass | pass on the RTL, the synthesized netlist and the final netlist (`make four-state`, `four-state-netlist`, `four-state-final`) | route4 |
 
-Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, and the macros' power is their planning figure, so those figures are estimates.
+Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, and the macros' power adds a planning figure, so those figures are estimates.
+
+## Targets and results of the revisions
+
+Each revision is signed off with the same locked limits as the base (`signoff/vds_eco_a.toml`, `signoff/vds_eco_b.toml`), and its ports, pins, pin order, outline and clock tree are held to the frozen base.
+
+ECO_TABLE
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration note (`doc/integration.rst`).
-- RTL freeze at commit 8321e0f, with the outline above (`doc/plan.rst`, "RTL freeze"). A later RTL change needs a reason from a report, a review or a failing test.
-- The self-checking testbench and its reference model: twelve runs pass, with mutants and coverage, in CI and in sign-off.
+- Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration note (`doc/integration.rst`), with both revisions.
+- RTL freeze at commit 8321e0f, with the outline above (`doc/plan.rst`, "RTL freeze"), and netlist freeze on the final database of run route4 (`doc/plan.rst`, "Netlist freeze").
+- The self-checking testbench and its reference model: twelve runs pass, with mutants and coverage, in CI and in sign-off, and on each revision with its bench patch.
 - Constraints for `func` and `shift`.
-- The whole flow to GDS: synthesis, floorplan, power grid, placement with scan, clock trees, timing repair, routing, repair on the routed database, fill and GDS, and the hand-off views (`make views`).
-- The project's own checks: floorplan and scan, scan shift, four-state reset, clock insertion and skew.
+- The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views of the three revisions (`make views-all`).
+- The project's own checks on every revision: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
 
 Open:
-- The ECO slack reserve: the trial patches (run eco) cost more slack in stages A and S than the base holds, so each ECO stage must recover its own cones (`signoff/pending`, `eco_slack_reserve`).
-- Both functional ECOs.
+- The freeze condition of the late changes: each patch, carried into the routed base, costs more slack in A or S than the base holds before the ECO's own repair (`signoff/pending`, `eco_slack_reserve`, figures in `doc/plan.rst`, "Netlist freeze").
+OPEN_ECO_B
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
+- A mutant draw with another seed (`--seed 2`) left five survivors in base logic on both revisions; the default draw that sign-off runs catches all.
 
 ## Use
 
-The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for `make model`) and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, z3 and Python 3 with NumPy (for the ECO stages), rumur (for `make model`) and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; CI_TIME_SENTENCE |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database, fill and the GDS |
-| `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage to GDS, the project's own checks and the whole sign-off run (hours, outside CI) |
+| `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a` or `_b`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
+| `make views-all` | the views of all three revisions, with their pin tables compared |
+| `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
+| `make signoff` | every stage to GDS, both ECOs, the project's own checks and the whole sign-off run of each revision (hours, outside CI) |
 | `make bench` | the testbench runs under sign-off |
 | `make model` | the two Murphi protocol models (outside CI) |
 
@@ -83,7 +102,7 @@ Stages rerun when the content of their inputs or settings changes. The thread co
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks and their make rules |
-| `eco/` | the two functional changes as RTL patches, so far placed only as trials |
+| `eco/` | the two late changes: RTL, bench and model patches, and the RTL signals that each change redefines |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
