@@ -56,7 +56,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - An ECO flop stitched into the nearest chain lands in a chain of the other clock.
      - medium
      - A new flop joins only a chain of its own clock.
-     - ``make check-floorplan`` (one clock per chain) passes on the base; the ECO netlists are not built yet
+     - the floorplan and scan check (one clock per chain) and the scan shift through all 16 chains on the final database of each revision (``make eco-checks-a``, ``make eco-checks-b``); ECO (b)'s ``hclk`` flop joins chain 15, its ``clk`` flops chains 6 and 7
    * - 10
      - Edge pins sit on macro obstructions, so cluster pins on M4 beside a bank column and ROB pins over the pair banks' straps cannot be reached.
      - medium
@@ -86,7 +86,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - The base design may freeze with no slack in A and S, and both ECOs lengthen exactly those stages, so they fail setup once the clock tree, macros and pins are frozen.
      - medium
      - Both ECO patches are synthesized and placed as trials before RTL freeze, and base slack in A and S at least equal to their measured increase is a condition of netlist freeze.
-     - run eco (trial patches placed): the condition is not met as measured, listed in ``signoff/pending`` as ``eco_slack_reserve``; open
+     - runs eco_a and eco_b, each patch carried into the routed base and timed before the ECO's repair: the condition is not met as measured (221.4 ps in A for (a), 412.4 ps in A and 330.5 ps in S for (b)), listed in ``signoff/pending`` as ``eco_slack_reserve``; open. Each ECO's own repair recovers its cones (runs eco_a and eco_b)
    * - 16
      - A non-split op's 8-bit tag cannot name an entry of a ROB deeper than 256, so two live ops share a tag.
      - high

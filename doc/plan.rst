@@ -250,7 +250,7 @@ ECO (b), routed          -335.4 ps      +72.2 ps       -299.7 ps
 Cost of ECO (b)          412.4 ps       4.8 ps         330.5 ps
 ======================== ============== ============== ==============
 
-ECO (a) adds 87 cells and removes 8, and ECO (b) adds 246 cells, four of them flops, and removes 19. The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout. The base holds less than either cost, in A for (a) and in A and S for (b), so the freeze condition is not met as measured. It stays open in ``signoff/pending``. No repair of the base was tried for it, because a new base database would also be a new start for both ECOs, and the ECO stages' own repair (sizing and threshold swaps on the touched cones, below) is what closes each revision.
+ECO (a) adds 87 cells and removes 8, and ECO (b) adds 246 cells, four of them flops, and removes 19. The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout. The base holds less than either cost, in A for (a) and in A and S for (b), so the freeze condition is not met as measured. It stays open in ``signoff/pending``. No repair of the base was tried for it, because a new base database would also be a new start for both ECOs. The ECO stages' own repair (sizing and threshold swaps on the touched cones, below) closes each revision instead: setup at SS ends at +9.1 ps for ECO (a) after one round, and at +6.3 ps for ECO (b) after two, with A at +13.5 ps and S at +6.3 ps (runs eco_a and eco_b).
 
 Revisions
 ---------
@@ -262,7 +262,7 @@ Revisions
 - ``scripts/eco_mark.sh`` synthesizes the base's RTL and the patched RTL once more, with the signals named in ``eco/NAME/points`` kept, so that the old and new function of each change point has a net.
 - ``flow/eco_dump.tcl`` writes the connectivity of the base's final database and of the three netlists, and ``scripts/eco_cones.py`` works out the edits. It finds each change point in the base by the signature of its old function on 8,192 input patterns, keeps only nets that read the same registers and that z3 proves equal, and puts the new function in front of it: a select where the change is one new register's choice, an AND or OR with one new term, or else a copy of the marked netlist's cone. Base nets with the same signature and support serve the copies, and buffers are not copied. The loads of a point that lead only to another point keep the old function, so chains of points do not grow. Every endpoint that the edits reach is then proved equal to the resynthesized patched netlist with z3, and the script fails otherwise.
 - ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked, hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor. It then routes the changed nets and their neighbours.
-- ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed.
+- ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed. It estimates the nets it changes from placement, so it runs again on the new extraction, up to ``ECO_REPAIR_ROUNDS`` times, until setup at SS is met.
 - ``flow/final.tcl`` adds fill and writes the GDS, as for the base.
 
 Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,209 instances.

@@ -15,6 +15,8 @@ route3 see note  repair       +51.8      0          +2.9       0          not ru
 place4 809d6bb   clock tree   +41.4      0          +3.7       0          not run   n/a       route3.rst (M8 straps at 2.7 um, second outline)
 route4 see note  sign-off     +18.0      0          +4.5       0          0         6,621     route4.rst (final outline, RTL freeze)
 eco    809d6bb   placement    see record see record not run    0          not run   n/a       eco_trial.rst (slack cost of the two ECO patches)
+eco_a  3baae6b   sign-off     +9.1       0          +5.0       0          0         6,632     eco_a.rst (ECO (a) on route4's database)
+eco_b  3baae6b   sign-off     +6.3       0          +4.7       0          0         6,649     eco_b.rst (ECO (b), one electrical item open)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.

@@ -8,19 +8,19 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
-Release 1.0 is commit RELEASE_COMMIT. Its figures come from the runs named below, on the databases that the committed flow builds.
+Release 1.0 is not made yet, because ECO (b) has one open item. The figures below come from the runs named, on the databases that the committed flow builds.
 
 | Revision | Sign-off | Record |
 |---|---|---|
 | `vds` | **SIGNOFF PASS**, 28 checks passed, none failed, 6 not applicable (`signoff run signoff/vds.toml --record`) | `runs/route4.rst`, `runs/freeze.rst` |
-| `vds_eco_a` | ECO_A_VERDICT | `runs/eco_a.rst` |
-| `vds_eco_b` | ECO_B_VERDICT | `runs/eco_b.rst` |
+| `vds_eco_a` | **SIGNOFF PASS**, 29 checks passed, none failed, 5 not applicable (`--record`) | `runs/eco_a.rst` |
+| `vds_eco_b` | **SIGNOFF FAIL** on one item: 28 checks passed, and `electrical` fails on 9 inputs that reach the ECO's new cells ahead of their input buffers (`signoff/pending`) | `runs/eco_b.rst` |
 
-RELEASE_SENTENCE
+`signoff run signoff/vds.toml --release` on the base gave **SIGNOFF PASS vds**, 29 checks passed with the record compared. The release runs of the two revisions were not made yet.
 
 ## Targets and results of the base
 
-Figures come from run route4, the pass on the final outline: the flow of commit 9ab780e to routing, then the repair and final stages (`runs/route4.rst`). Sign-off figures are from `signoff run signoff/vds.toml --record` on that final database, rerun at commit FIGURES_COMMIT with the outline goal of RTL freeze, and are recorded in `runs/signoff.csv`.
+Figures come from run route4, the pass on the final outline: the flow of commit 9ab780e to routing, then the repair and final stages (`runs/route4.rst`). Sign-off figures are from `signoff run signoff/vds.toml --record` on that final database, rerun at commit 12aa6f0 with the outline goal of RTL freeze, and are recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,7 +55,22 @@ Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest 
 
 Each revision is signed off with the same locked limits as the base (`signoff/vds_eco_a.toml`, `signoff/vds_eco_b.toml`), and its ports, pins, pin order, outline and clock tree are held to the frozen base.
 
-ECO_TABLE
+| Figure | `vds_eco_a` | `vds_eco_b` |
+|---|---|---|
+| Cells added, moved, removed (limit 1.5% of 49,209) | 107, 1, 8 (0.24%) | 275, 4, 19 (0.61%) |
+| Cells resized | 28 | 198 |
+| Setup WNS `func`, SS / TT / FF, TNS 0 | +9.1 / +254.9 / +360.4 ps | +6.3 / +254.4 / +360.6 ps |
+| Setup WNS `shift`, SS / TT / FF | +708.7 / +881.3 / +972.6 ps | +707.4 / +880.7 / +973.8 ps |
+| Hold WNS, both modes | +5.0 ps at FF | +4.7 ps at FF |
+| Clock insertion / skew, SS / TT / FF (`make clocks`, limits 350 / 80 ps) | `clk` 270.9 / 64.3, 206.2 / 53.3, 170.6 / 47.6 ps; `hclk` 82.8 / 4.1, 61.3 / 3.8, 50.0 / 3.8 ps | `clk` 271.3 / 65.1, 206.6 / 54.1, 171.0 / 48.4 ps; `hclk` 83.0 / 4.2, 61.5 / 3.9, 50.2 / 3.9 ps |
+| Static IR drop (limit 2%) | 1.38% | 1.38% |
+| Power on the workload, TT | 112.4 mW (leakage 1.6) | 112.5 mW (leakage 1.6) |
+| DRC | 0 judged markers | 0 judged markers |
+| Utilisation (46%) | 45.9% | 46.0% |
+| SLVT share (limit 28%) | 0.1% | 0.5% |
+| Equivalence, own checks | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift |
+
+Figures are from `signoff run signoff/vds_eco_a.toml --record` and `signoff run signoff/vds_eco_b.toml --record` at commit 3baae6b, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks` on each revision's final database) and the SLVT share (final stage). Both revisions have the typical-only bank model of the base, so their bank figures are estimates as well.
 
 ## What is closed and what is open
 
@@ -69,7 +84,8 @@ Closed:
 
 Open:
 - The freeze condition of the late changes: each patch, carried into the routed base, costs more slack in A or S than the base holds before the ECO's own repair (`signoff/pending`, `eco_slack_reserve`, figures in `doc/plan.rst`, "Netlist freeze").
-OPEN_ECO_B
+- ECO (b): the cone copy takes an input port's own net, so 9 AHB inputs reach new cells ahead of their input buffers (`vds_eco_b:electrical:port_buffers`); the fix is to take the net after the port's buffer and make the revision again.
+- `make signoff` and `make views-all` from a clean checkout with both ECOs were not run; each ECO took about an hour on 8 threads here (cones 3 minutes, routing 21, repair 27 to 45, sign-off 25).
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - A mutant draw with another seed (`--seed 2`) left five survivors in base logic on both revisions; the default draw that sign-off runs catches all.
 
@@ -79,7 +95,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; CI_TIME_SENTENCE |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 974 s (16.2 minutes) at commit 3baae6b, with other runs loading the machine |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database, fill and the GDS |
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a` or `_b`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
