@@ -53,7 +53,7 @@ Sign-off
             fail port_buffers: 9 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[1],
             ahb_haddr[4], ahb_haddr[5], ahb_hsize[0] and 4 more
 
-The cone copied for the CONTROL read data bit 2 decodes the AHB address and size. ``scripts/eco_cones.py`` maps an input port to the port's own net, which in the base drives only the port's input buffer, so the copied gates read the pad side of the buffer. The fix is to map an input port to the net after its buffer, then make the revision again. Until that run the item stands in ``signoff/pending``.
+The cone copied for the CONTROL read data bit 2 decodes the AHB address and size. ``scripts/eco_cones.py`` maps an input port to the port's own net, which in the base drives only the port's input buffer, so the copied gates read the pad side of the buffer. The script now maps an input port to the net after its buffer. On the same dumps its edits change only in the 9 inputs' connections, and z3 proves all 499 touched endpoints again, while ECO (a)'s edits come out unchanged. The revision has not been made again with it, so the item stands in ``signoff/pending``.
 
 =========================================== =============================================
 Figure (sign-off)                            ECO (b)

@@ -1087,6 +1087,14 @@ def main():
         commands.append(f"eco_net {{{name}}}")
         return name
 
+    # An input port's net feeds only its input buffer in the base, so new cells read the buffer's output
+    def port_net(port):
+        net = base.ports[port][1]
+        buffers = [instance for instance, _ in base.loads.get(net, []) if base.masters[instance].startswith("BUF")]
+        if buffers and len(buffers) == len(base.loads.get(net, [])):
+            return base.pins[buffers[0]]["Y"]
+        return net
+
     def base_net_of(source, net):
         nonlocal reused
         if (source, net) in made:
@@ -1096,7 +1104,7 @@ def main():
         if instance is None:
             fail(f"{source} net {net} has no driver")
         if instance == "":
-            result = base.ports[pin][1]
+            result = port_net(pin)
         elif is_box(netlist, instance) and instance in base.masters:
             result = base.pins[instance].get(pin, "-")
             if result == "-":

@@ -84,7 +84,7 @@ Closed:
 
 Open:
 - The freeze condition of the late changes: each patch, carried into the routed base, costs more slack in A or S than the base holds before the ECO's own repair (`signoff/pending`, `eco_slack_reserve`, figures in `doc/plan.rst`, "Netlist freeze").
-- ECO (b): the cone copy takes an input port's own net, so 9 AHB inputs reach new cells ahead of their input buffers (`vds_eco_b:electrical:port_buffers`); the fix is to take the net after the port's buffer and make the revision again.
+- ECO (b): the cone copy that made its database took an input port's own net, so 9 AHB inputs reach new cells ahead of their input buffers (`vds_eco_b:electrical:port_buffers`). `scripts/eco_cones.py` now takes the net after the port's buffer, and its z3 proofs of all 499 touched endpoints pass with it, but the revision has not been made again, so its figures above come from the database before the fix. ECO (a)'s edits are unchanged by it.
 - `make signoff` and `make views-all` from a clean checkout with both ECOs were not run; each ECO took about an hour on 8 threads here (cones 3 minutes, routing 21, repair 27 to 45, sign-off 25).
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - A mutant draw with another seed (`--seed 2`) left five survivors in base logic on both revisions; the default draw that sign-off runs catches all.
