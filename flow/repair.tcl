@@ -1,5 +1,7 @@
 source flow/common.tcl
 source flow/timing.tcl
+source flow/reroute.tcl
+source flow/stages.tcl
 load_stage route
 
 # REPAIR ON THE ROUTED DATABASE
@@ -29,21 +31,6 @@ puts $summary [format "%-14s %-14s %10s %12s %10s %12s" step mode "setup WNS" "s
 puts $summary [format "%-14s %-14s %10s %12s %10s %12s" "" "" "ps at SS" "ps at SS" "ps at FF" "ps at FF"]
 slack_summary routed {}
 
-# Each net's pins with their cells' masters and places, to find the nets that repair touches
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set entries {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $entries]
-    }
-    return $pins
-}
 set pins_before [net_pins]
 set status [dict create]
 foreach inst [$block getInsts] {
@@ -75,129 +62,145 @@ foreach inst [$block getInsts] {
 }
 if {$untouched} {
     puts $summary "no repair needed"
-    close $summary
     file copy -force $spef $stage_dir/$top\_repair.spef
+}
+# LEGALISATION AND REROUTE
+# Cells that repair left as they were stay where they are while the new and resized ones are legalised,
+# and only the changed nets and their neighbours' are routed again
+proc legalise_changed {status report_file} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $status $name]} {
+            lappend changed $name
+            continue
+        }
+        lassign [dict get $status $name] placement master
+        if {$master ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        } elseif {$placement eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [lindex [dict get $status $name] 0] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    if {[catch {check_placement -verbose -report_file_name $report_file} result]} {
+        fail "check_placement: $result"
+    }
+    return $changed
+}
+
+proc reroute_changed {pins_before changed congestion_file} {
+    set rerouted [clear_changed_wires $pins_before $changed]
+    puts $::summary [format "cells changed      %6d" [llength $changed]]
+    puts $::summary [format "nets rerouted      %6d" [llength $rerouted]]
+    global_route -end_incremental -congestion_report_file $congestion_file
+    connect_supplies
+    check_supplies
+    route_changed $::summary
     save_stage repair
-    exit 0
 }
 
-# LEGALISATION
-# Cells that repair left as they were stay where they are while the new and resized ones are legalised
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $status $name]} continue
-    lassign [dict get $status $name] placement master
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    } elseif {$placement eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name] && [lindex [dict get $status $name] 0] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-puts $summary [format "cells resized      %6d" $resized]
-if {[catch {check_placement -verbose -report_file_name $stage_dir/check_placement.rpt} result]} {
-    fail "check_placement: $result"
+proc extract_repaired {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::stage_dir/$::top\_repair.spef
+    read_extracted $::stage_dir/$::top\_repair.spef
 }
 
-# REROUTE
-proc destroy_wires {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+define_process_corner -ext_model_index 0 X
+if {!$untouched} {
+    set changed [legalise_changed $status $stage_dir/check_placement.rpt]
+    reroute_changed $pins_before $changed $stage_dir/congestion.rpt
+    extract_repaired
+} else {
+    save_stage repair
 }
+slack_summary repaired {}
 
-set pins_after [net_pins]
-set rerouted [dict create]
-set changed [dict create]
-dict for {name entries} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
-    dict set rerouted $name 1
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $status $name] || [lindex [dict get $status $name] 1] ne [[$inst getMaster] getName]} {
-        dict set changed $name 1
+# RESERVE FOR THE LATE CHANGES
+# Stages A and S must hold the setup slack at SS that each late change costs before its own repair,
+# plus room for legalisation and routing (doc/plan.rst, "Netlist freeze"). For one repair by sizing,
+# pin swaps and threshold swaps, the stages' registers take their reserve as extra setup uncertainty at
+# their clock pins, so every other endpoint keeps its usual margin. A pin's uncertainty replaces its
+# clock's, so the clock's own is measured first.
+proc endpoint_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        fail "no timed path to [get_full_name $pin]"
     }
+    return [get_property [lindex $paths 0] slack]
 }
-
-# On a trial with run route1's database the router stopped with DRT-1231 on an old flop's pin beside a
-# new hold buffer, and finding every access point again left 22,000 violations. The cells that touch a
-# new or resized cell therefore lose their wires too.
-set bins [dict create]
-set bin_size [dbu 5]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
-}
-set reach [dbu $::env(ROUTED_REROUTE_REACH_UM)]
-foreach name [dict keys $changed] {
-    set box [[$block findInst $name] getBBox]
-    set x_low [expr {[$box xMin] - $reach}]
-    set y_low [expr {[$box yMin] - $reach}]
-    set x_high [expr {[$box xMax] + $reach}]
-    set y_high [expr {[$box yMax] + $reach}]
-    for {set column [expr {$x_low / $bin_size - 1}]} {$column <= $x_high / $bin_size} {incr column} {
-        for {set row [expr {$y_low / $bin_size - 1}]} {$row <= $y_high / $bin_size} {incr row} {
-            if {![dict exists $bins [list $column $row]]} continue
-            foreach inst [dict get $bins [list $column $row]] {
-                set other [$inst getBBox]
-                if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set rerouted [$net getName] 1
-                    }
-                }
+proc reserve_report {step} {
+    set figures {}
+    foreach stage {A S} {
+        set pins [stage_pins [dict get $::stages $stage]]
+        set worst ""
+        foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [get_property $path slack] < $worst} {
+                set worst [get_property $path slack]
             }
         }
+        lappend figures $stage $worst
     }
+    puts $::summary [format "%-14s %-14s %10.1f %12.1f" $step "A and S" {*}[dict values $figures]]
 }
-foreach name [dict keys $rerouted] {
-    destroy_wires [$block findNet $name]
-}
-puts $summary [format "cells changed      %6d" [dict size $changed]]
-puts $summary [format "nets rerouted      %6d" [dict size $rerouted]]
+puts $summary [format "%-14s %-14s %10s %12s" "" "" "A ps at SS" "S ps at SS"]
+reserve_report repaired
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-connect_supplies
-check_supplies
-
-# Should a pin still have no access, its cell's nets lose their wires too and the route runs again
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-        fail "detailed routing stopped on attempt $attempt: $message"
-    }
-    puts $summary "detailed route attempt $attempt stopped at $pin"
-    regsub -all {\\} $pin {} pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            destroy_wires $net
+global_route -start_incremental
+estimate_parasitics -placement
+read_extracted $stage_dir/$top\_repair.spef
+proc clock_pin {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other lib_pin_name] eq "CLK"} {
+            return $other
         }
     }
+    fail "register of [get_full_name $pin] has no CLK pin"
 }
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $stage_dir/drc.rpt]]]]
-puts $summary [format "routing violations %6d" $violations]
-save_stage repair
+set clock_pins [dict create]
+dict for {stage patterns} $stages {
+    set reserve $::env(RESERVE_$stage\_PS)
+    foreach pin [stage_pins $patterns] {
+        dict set clock_pins [clock_pin $pin] $reserve
+    }
+}
+set probe [lindex [stage_pins [dict get $stages A]] 0]
+set probe_clock [clock_pin $probe]
+set slack_before [endpoint_slack $probe]
+set_clock_uncertainty -setup 0 $probe_clock
+set clock_uncertainty [expr {[endpoint_slack $probe] - $slack_before}]
+unset_clock_uncertainty -setup $probe_clock
+dict for {pin reserve} $clock_pins {
+    set_clock_uncertainty -setup [expr {$clock_uncertainty + $reserve - $::env(ROUTED_SETUP_MARGIN_PS)}] $pin
+}
+puts $summary [format "reserve clock pins %6d, clock uncertainty %.1f ps" [dict size $clock_pins] $clock_uncertainty]
 
-# TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/$top\_repair.spef
-read_extracted $stage_dir/$top\_repair.spef
-slack_summary repaired {}
+set pins_before [net_pins]
+set status [dict create]
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+foreach pin [dict keys $clock_pins] {
+    unset_clock_uncertainty -setup $pin
+}
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+read_constraints $::env(SHIFT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+read_constraints $::env(SDC_FILES)
+
+set changed [legalise_changed $status $stage_dir/check_placement_reserve.rpt]
+reroute_changed $pins_before $changed $stage_dir/congestion_reserve.rpt
+extract_repaired
+slack_summary reserved {}
+reserve_report reserved
 puts $summary "shift_free also times the paths from scan_en and test_mode, so only its hold figures apply"
 close $summary

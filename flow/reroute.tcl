@@ -1,9 +1,8 @@
 # ROUTING AFTER A CHANGE ON THE ROUTED DATABASE
-# The ECO stages' copy of the repair stage's routing steps, which stay in flow/repair.tcl as the base
-# froze them. Nets whose pins changed lose their wires, and so do
-# the nets of every cell within ROUTED_REROUTE_REACH_UM of a new or resized cell: on a trial with run
-# route1's database the router stopped with DRT-1231 on an old flop's pin beside a new hold buffer, and
-# finding every access point again left 22,000 violations.
+# Nets whose pins changed lose their wires, and so do the nets of every cell within
+# ROUTED_REROUTE_REACH_UM of a new or resized cell. On a trial with run route1's database the router
+# stopped with DRT-1231 on an old flop's pin beside a new hold buffer, and finding every access point
+# again left 22,000 violations.
 
 # Each net's pins with their cells' masters and places, to find the nets that a change touches
 proc net_pins {} {
