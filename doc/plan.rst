@@ -129,7 +129,7 @@ Size
 
 The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database of run place2 holds 43,646 cells, 2,496 taps and 12 macros, 46,154 instances in all.
 
-The clock trees, timing repair and the repair after routing added about 3,000 cells, mostly hold buffers on the bank inputs and scan paths and buffers on ``scan_en``. The final database of run route4 holds 46,652 cells, 2,545 taps and end caps and 12 macros, 49,209 instances in all, against the planned 50,000. We keep ``LOC_ENTRIES`` at 224.
+The clock trees, timing repair and the repair after routing added about 3,000 cells, mostly hold buffers on the bank inputs and scan paths and buffers on ``scan_en``. The final database of run route4 held 46,652 cells, 2,545 taps and end caps and 12 macros, 49,209 instances in all, against the planned 50,000, and the reserve repair of run route5 added 10 hold buffers (49,219 instances). We keep ``LOC_ENTRIES`` at 224.
 
 Floorplan
 ---------
@@ -230,15 +230,17 @@ Figure                       Value
 Core                         171.774 x 107.19 um
 Die                          179.334 x 114.75 um
 Die area                     20,578.6 um2
-Utilisation, final database  45.9% (run route4)
+Utilisation, final database  45.9% (runs route4, route5)
 ============================ =====================
 
 Netlist freeze
 --------------
 
-The netlist is frozen with the final database of run route4, which ``make final`` rebuilds from the RTL and flow scripts of this commit unchanged since RTL freeze. Both late changes start from that database (``build/vds/final/vds_final.odb``), and the base's scripts stay as they are, so ``make`` still rebuilds it.
+The netlist is frozen with the final database of run route5, which ``make final`` rebuilds from the RTL of RTL freeze and the flow scripts of this commit. Both late changes start from that database (``build/vds/final/vds_final.odb``), and the base's scripts stay as they are, so ``make`` still rebuilds it.
 
-Each patch's cost was measured the way its ECO is made: the patched RTL is synthesized with the base's script, only the changed logic is carried into a copy of the routed base (below), the new cells are placed beside their fan-in with the rest locked and routed, and the copy is timed at SS on its extracted wires before any repair. The stages are those of ``make worst-paths``: A ends in ``u_alloc``, S in ``u_steer`` and the table, and the A loop starts and ends in A.
+Each patch's cost is measured the way its ECO is made: the patched RTL is synthesized with the base's script, only the changed logic is carried into a copy of the routed base (below), the new cells are placed beside their fan-in with the rest locked and routed, and the copy is timed at SS on its extracted wires before any repair. The stages are those of ``make worst-paths``: A ends in ``u_alloc``, S in ``u_steer`` and the table, and the A loop starts and ends in A.
+
+On run route4's database, which held no reserve, the costs were these:
 
 ======================== ============== ============== ==============
 Worst setup slack at SS  A              A loop         S
@@ -250,7 +252,21 @@ ECO (b), routed          -335.4 ps      +72.2 ps       -299.7 ps
 Cost of ECO (b)          412.4 ps       4.8 ps         330.5 ps
 ======================== ============== ============== ==============
 
-ECO (a) adds 87 cells and removes 8, and ECO (b) adds 246 cells, four of them flops, and removes 19. The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout. The base holds less than either cost, in A for (a) and in A and S for (b), so the freeze condition is not met as measured. It stays open in ``signoff/pending``. No repair of the base was tried for it, because a new base database would also be a new start for both ECOs. The ECO stages' own repair (sizing and threshold swaps on the touched cones, below) closes each revision instead: setup at SS ends at +9.1 ps for ECO (a) after one round, and at +6.3 ps for ECO (b) after two, with A at +13.5 ps and S at +6.3 ps (runs eco_a and eco_b).
+The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout.
+
+The repair stage therefore ends with a reserve for the late changes. The registers of A and S carry extra setup uncertainty at their clock pins for one repair by sizing, pin swaps and threshold swaps, so that A is repaired to ``RESERVE_A_PS`` (440 ps) and S to ``RESERVE_S_PS`` (360 ps), the larger cost in each stage plus 25 ps for legalisation and routing. Every other endpoint keeps the stage's 10 ps margin. Run route5 ended at +407.9 ps in A, +411.2 ps in the A loop and +344.9 ps in S, with 2.3% SLVT cells and the block's worst path unchanged at +19.0 ps. Threshold swaps alone could not have held A: with every cell of both cones at SLVT, A reached +370.5 ps at 38.5% SLVT (run route5, first attempt).
+
+Both costs were measured again on run route5's database as the ECO stages made each revision (``make worst-paths`` on each ECO's routed database, before its repair):
+
+======================== ============== ============== ==============
+Worst setup slack at SS  A              A loop         S
+======================== ============== ============== ==============
+Base (run route5)        +407.9 ps      +411.2 ps      +344.9 ps
+ECO (a), routed          +100.1 ps      +100.1 ps      +345.0 ps
+ECO (b), routed          -161.0 ps      +357.9 ps      -140.5 ps
+======================== ============== ============== ==============
+
+ECO (a) now routes with positive slack in every stage, so its condition is met. ECO (b) improved by 174 ps in A and 159 ps in S against run route4 but still routes negative, so its condition is not met and stays open in ``signoff/pending``. Its new cells start at minimum drive, and the paths through its selects now run from ``u_steer.s_split[1]`` through 19 to 22 levels. The ECO stage's own repair is what closes it.
 
 Revisions
 ---------
@@ -265,5 +281,5 @@ Revisions
 - ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed. It estimates the nets it changes from placement, so it runs again on the new extraction, up to ``ECO_REPAIR_ROUNDS`` times, until setup at SS is met.
 - ``flow/final.tcl`` adds fill and writes the GDS, as for the base.
 
-Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,209 instances.
+Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,219 instances.
 

@@ -3,6 +3,8 @@ eco_a: the reserve rule as an ECO on the frozen base
 
 ``make eco-a`` took the final database of run route4 and the patch ``eco/a/rtl.patch``, which adds one term to each slot's admit condition in ``vds_alloc`` (interface note, "vds_eco_a").
 
+This run started from run route4's database, which held no reserve for the late changes. The revision is now made from run route5's database (run eco_a2), and the figures below are kept for the patch costs that set the reserve.
+
 What changed
 ------------
 

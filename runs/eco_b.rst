@@ -3,6 +3,8 @@ eco_b: the BALANCE bit as an ECO on the frozen base
 
 ``make eco-b`` took the final database of run route4 and the patch ``eco/b/rtl.patch``: CONTROL bit 2 in ``vds_ahb_regs``, its synchronizer in ``vds_steer``, a registered compare of the free counts in ``vds_alloc``, and a select after the steering chain (interface note, "vds_eco_b").
 
+This run started from run route4's database, which held no reserve for the late changes. The revision is now made from run route5's database (run eco_b2), and the figures below are kept for the patch costs that set the reserve.
+
 What changed
 ------------
 

@@ -17,6 +17,9 @@ route4 see note  sign-off     +18.0      0          +4.5       0          0     
 eco    809d6bb   placement    see record see record not run    0          not run   n/a       eco_trial.rst (slack cost of the two ECO patches)
 eco_a  3baae6b   sign-off     +9.1       0          +5.0       0          0         6,632     eco_a.rst (ECO (a) on route4's database)
 eco_b  3baae6b   sign-off     +6.3       0          +4.7       0          0         6,649     eco_b.rst (ECO (b), one electrical item open)
+route5 see note  sign-off     +19.0      0          +3.8       0          0         6,630     route5.rst (reserve for the late changes, netlist freeze)
+eco_a2 see note  sign-off     +18.5      0          +4.7       0          0         6,640     eco_a2.rst (ECO (a) on route5's database)
+eco_b2 see note  repair       -161.0     -37,052.9  +0.3       0          0         n/a       route5.rst (ECO (b) on route5's database, before repair)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -26,3 +29,5 @@ route2 ran by hand with the scripts of eaea356 on route1's placed database.
 route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repair stage. route4 ran the flow of 9ab780e to the route stage, and the repair and final stages of the commit that records it.
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
+
+route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 and eco_b2 ran the ECO stages of that commit on route5's final database.

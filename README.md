@@ -2,25 +2,23 @@
 
 Sokolov-VDS is the vector dispatch steering unit of one core of a server processor. It takes four renamed vector micro-ops a cycle from rename, splits each 256-bit op into two 128-bit halves, steers each narrower op to one of two vector clusters by where its sources live, and queues the entries in one 128-entry dispatch queue per cluster. A pair scoreboard reports finished split ops to the reorder buffer in order. Counters and control sit on a 32-bit AHB-Lite port.
 
-The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with 49,209 placed instances and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
+The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with 49,219 placed instances and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
-![Routed layout, run route4](runs/route4.png)
+![Routed layout, run route5](runs/route5.png)
 
 The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
-Release 1.0 is not made yet, because ECO (b) has one open item. The figures below come from the runs named, on the databases that the committed flow builds.
+Release 1.0 is not made, because ECO (b) is not signed off on the current base. The figures below come from the runs named, on the databases that the committed flow builds.
 
 | Revision | Sign-off | Record |
 |---|---|---|
-| `vds` | **SIGNOFF PASS**, 28 checks passed, none failed, 6 not applicable (`signoff run signoff/vds.toml --record`) | `runs/route4.rst`, `runs/freeze.rst` |
-| `vds_eco_a` | **SIGNOFF PASS**, 29 checks passed, none failed, 5 not applicable (`--record`) | `runs/eco_a.rst` |
-| `vds_eco_b` | **SIGNOFF FAIL** on one item: 28 checks passed, and `electrical` fails on 9 inputs that reach the ECO's new cells ahead of their input buffers (`signoff/pending`) | `runs/eco_b.rst` |
-
-`signoff run signoff/vds.toml --release` on the base gave **SIGNOFF PASS vds**, 29 checks passed with the record compared. The release runs of the two revisions were not made yet.
+| `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`); `--release` gave **SIGNOFF PASS**, 29 passed with the record compared | `runs/route5.rst`, `runs/freeze.rst` |
+| `vds_eco_a` | **SIGNOFF PASS**, 29 checks passed, none failed (`--record`); `--release` not run yet | `runs/eco_a2.rst` |
+| `vds_eco_b` | not signed off on the current base: its ECO stage was still repairing when these figures were taken. On the earlier base (run route4) it failed one electrical item that `scripts/eco_cones.py` now avoids (`signoff/pending`) | `runs/eco_b.rst` |
 
 ## Targets and results of the base
 
-Figures come from run route4, the pass on the final outline: the flow of commit 9ab780e to routing, then the repair and final stages (`runs/route4.rst`). Sign-off figures are from `signoff run signoff/vds.toml --record` on that final database, rerun at commit 12aa6f0 with the outline goal of RTL freeze, and are recorded in `runs/signoff.csv`.
+Figures come from run route5: run route4's routed database (the flow of commit 9ab780e to routing, `runs/route4.rst`), then the repair stage with the reserve for the late changes and the final stage (`runs/route5.rst`). Sign-off figures are from `signoff run signoff/vds.toml --record` on that final database, recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,26 +26,26 @@ Figures come from run route4, the pass on the final outline: the flow of commit 
 | All-split burst, then steady | 8, then 4 writes a cycle | 8.00, then 4.00 | bench `test=burst` |
 | Rename transfer to queue write | at most 6 cycles | written at edge t+6, checked at the ports as entries out by t+8 | every bench run's latency check passes |
 | Last completion to ROB report | at most 6 cycles | checked as at most 6 | every bench run's latency check passes |
-| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +18.0 ps, TNS 0 (sign-off) | route4 |
-| Setup, `func` at TT and FF | 0 ps | +254.4 ps at TT, +360.4 ps at FF | route4 |
-| Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +4.5 ps at FF, +9.8 ps at TT, +18.8 ps at SS, TNS 0 (sign-off) | route4 |
-| Setup, `shift` at SS | 0 ps | +708.7 ps | route4 |
-| Port budgets, uncertainty, derates, exceptions | as specified | pass | route4 sign-off; `signoff --early` in CI |
-| Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 271.3 ps at SS, 206.6 at TT, 171.0 at FF; `hclk` 82.8, 61.3 and 50.0 ps (`make clocks`) | route4 |
-| Clock skew, every sink, macros included | at most 80 ps | `clk` 64.6 ps at SS, 53.7 at TT, 48.0 at FF; `hclk` 4.1, 3.8 and 3.8 ps (`make clocks`) | route4 |
-| Slew, capacitance, fanout | kit and SDC limits | pass | route4 sign-off |
-| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | route4 sign-off |
-| LVS, equivalence, crossings, gate simulation | pass | pass | route4 sign-off |
-| Static IR drop per rail, 3 mW a macro | at most 2% | 1.38% (workload activity) | route4 sign-off |
-| Power on the workload, TT | reported | 112.4 mW: macros 89.4 (their own typical Liberty power and the 3 mW a macro, 36.0 mW, that sign-off adds), sequential 9.5, combinational 7.2, clock 6.3; by kind, internal 65.9, switching 8.9, leakage 1.6, with the 36.0 mW added | route4 sign-off |
-| SLVT share of cells | at most 28% | 0.1% | route4 final stage |
-| Utilisation of the final database | 46% | 45.9% | route4 sign-off |
+| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +19.0 ps, TNS 0 (sign-off) | route5 |
+| Setup, `func` at TT and FF | 0 ps | +253.9 ps at TT, +360.8 ps at FF | route5 |
+| Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +3.8 ps at FF, +10.0 ps at TT, +19.1 ps at SS, TNS 0 (sign-off) | route5 |
+| Setup, `shift` at SS | 0 ps | +708.7 ps | route5 |
+| Port budgets, uncertainty, derates, exceptions | as specified | pass | route5 sign-off; `signoff --early` in CI |
+| Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 272.5 ps at SS, 207.4 at TT, 171.6 at FF; `hclk` 82.8, 61.3 and 50.0 ps (`make clocks`) | route5 |
+| Clock skew, every sink, macros included | at most 80 ps | `clk` 65.9 ps at SS, 54.7 at TT, 48.9 at FF; `hclk` 4.1, 3.8 and 3.8 ps (`make clocks`) | route5 |
+| Slew, capacitance, fanout | kit and SDC limits | pass | route5 sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | route5 sign-off |
+| LVS, equivalence, crossings, gate simulation | pass | pass | route5 sign-off |
+| Static IR drop per rail, 3 mW a macro | at most 2% | 1.38% (workload activity) | route5 sign-off |
+| Power on the workload, TT | reported | 112.5 mW: macros 89.4 (their own typical Liberty power and the 3 mW a macro, 36.0 mW, that sign-off adds), sequential 9.5, combinational 7.3, clock 6.3; by kind, internal 66.0, switching 8.9, leakage 1.6, with the 36.0 mW added | route5 sign-off |
+| SLVT share of cells | at most 28% | 2.3% | route5 final stage |
+| Utilisation of the final database | 46% | 45.9% | route5 sign-off |
 | Core and die outline | about 1.6:1, long edge north | core 171.774 x 107.19 um, die 179.334 x 114.75 um (20,578.6 um2, the locked goal) | fixed at RTL freeze |
-| Size | about 50,000 instances, 12 macros | 46,652 cells, 2,545 taps and end caps, 12 macros | route4 |
-| Line and branch coverage | at least 90% | 100% of lines, 99.3% of branches | route4 sign-off, and CI |
-| Mutants caught | all | 100% | route4 sign-off, and CI |
-| Scan shift through all 16 chains | pass | pass (`make scan-shift`) | route4 |
-| No control output unknown after reset | pass | pass on the RTL, the synthesized netlist and the final netlist (`make four-state`, `four-state-netlist`, `four-state-final`) | route4 |
+| Size | about 50,000 instances, 12 macros | 46,662 cells, 2,545 taps and end caps, 12 macros | route5 |
+| Line and branch coverage | at least 90% | 100% of lines, 99.3% of branches | route5 sign-off, and CI |
+| Mutants caught | all | 100% | route5 sign-off, and CI |
+| Scan shift through all 16 chains | pass | pass (`make scan-shift`) | route5 |
+| No control output unknown after reset | pass | pass on the RTL, the synthesized netlist and the final netlist (`make four-state`, `four-state-netlist`, `four-state-final`) | route5 |
 
 Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, and the macros' power adds a planning figure, so those figures are estimates.
 
@@ -55,37 +53,38 @@ Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest 
 
 Each revision is signed off with the same locked limits as the base (`signoff/vds_eco_a.toml`, `signoff/vds_eco_b.toml`), and its ports, pins, pin order, outline and clock tree are held to the frozen base.
 
-| Figure | `vds_eco_a` | `vds_eco_b` |
-|---|---|---|
-| Cells added, moved, removed (limit 1.5% of 49,209) | 107, 1, 8 (0.24%) | 275, 4, 19 (0.61%) |
-| Cells resized | 28 | 198 |
-| Setup WNS `func`, SS / TT / FF, TNS 0 | +9.1 / +254.9 / +360.4 ps | +6.3 / +254.4 / +360.6 ps |
-| Setup WNS `shift`, SS / TT / FF | +708.7 / +881.3 / +972.6 ps | +707.4 / +880.7 / +973.8 ps |
-| Hold WNS, both modes | +5.0 ps at FF | +4.7 ps at FF |
-| Clock insertion / skew, SS / TT / FF (`make clocks`, limits 350 / 80 ps) | `clk` 270.9 / 64.3, 206.2 / 53.3, 170.6 / 47.6 ps; `hclk` 82.8 / 4.1, 61.3 / 3.8, 50.0 / 3.8 ps | `clk` 271.3 / 65.1, 206.6 / 54.1, 171.0 / 48.4 ps; `hclk` 83.0 / 4.2, 61.5 / 3.9, 50.2 / 3.9 ps |
-| Static IR drop (limit 2%) | 1.38% | 1.38% |
-| Power on the workload, TT | 112.4 mW (leakage 1.6) | 112.5 mW (leakage 1.6) |
-| DRC | 0 judged markers | 0 judged markers |
-| Utilisation (46%) | 45.9% | 46.0% |
-| SLVT share (limit 28%) | 0.1% | 0.5% |
-| Equivalence, own checks | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift |
+| Figure | `vds_eco_a` (run eco_a2) |
+|---|---|
+| Cells added, moved, removed (limit 1.5% of 49,219) | 90, 0, 8 (0.20%) |
+| Cells resized | 0 |
+| Setup WNS `func`, SS / TT / FF, TNS 0 | +18.5 / +254.8 / +360.8 ps |
+| Setup WNS `shift`, SS / TT / FF | +708.7 / +881.3 / +972.6 ps |
+| Hold WNS, both modes, FF / TT / SS | +4.7 / +10.3 / +19.1 ps |
+| Clock insertion / skew, SS / TT / FF (`make clocks`, limits 350 / 80 ps) | `clk` 272.2 / 65.7, 207.1 / 54.4, 171.3 / 48.6 ps; `hclk` 82.8 / 4.1, 61.3 / 3.8, 50.0 / 3.8 ps |
+| Static IR drop (limit 2%) | 1.38% |
+| Power on the workload, TT | 112.5 mW (leakage 1.6) |
+| DRC | 0 judged markers |
+| Utilisation (46%) | 46.0% |
+| SLVT share (limit 28%) | 2.3% |
+| Equivalence, own checks | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift |
 
-Figures are from `signoff run signoff/vds_eco_a.toml --record` and `signoff run signoff/vds_eco_b.toml --record` at commit 3baae6b, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks` on each revision's final database) and the SLVT share (final stage). Both revisions have the typical-only bank model of the base, so their bank figures are estimates as well.
+Figures are from `signoff run signoff/vds_eco_a.toml --record` on run eco_a2, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks`) and the SLVT share (final stage). The revision has the typical-only bank model of the base, so its bank figures are estimates as well. ECO (b) on the current base had routed at -161.0 ps at SS before its repair when these figures were taken. Its figures on the earlier base are in `runs/eco_b.rst`.
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), the design review table (`doc/design_review.rst`) and the integration note (`doc/integration.rst`), with both revisions.
-- RTL freeze at commit 8321e0f, with the outline above (`doc/plan.rst`, "RTL freeze"), and netlist freeze on the final database of run route4 (`doc/plan.rst`, "Netlist freeze").
+- RTL freeze at commit 8321e0f, with the outline above (`doc/plan.rst`, "RTL freeze"), and netlist freeze on the final database of run route5 (`doc/plan.rst`, "Netlist freeze").
+- The reserve for the late changes: the repair stage holds A at +407.9 ps and S at +344.9 ps at SS, which covers ECO (a)'s cost (`runs/route5.rst`).
 - The self-checking testbench and its reference model: twelve runs pass, with mutants and coverage, in CI and in sign-off, and on each revision with its bench patch.
 - Constraints for `func` and `shift`.
-- The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views of the three revisions (`make views-all`).
-- The project's own checks on every revision: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
+- The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views (`make views`, `make views-all`).
+- The project's own checks on the base and on ECO (a): floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
 
 Open:
-- The freeze condition of the late changes: each patch, carried into the routed base, costs more slack in A or S than the base holds before the ECO's own repair (`signoff/pending`, `eco_slack_reserve`, figures in `doc/plan.rst`, "Netlist freeze").
-- ECO (b): the cone copy that made its database took an input port's own net, so 9 AHB inputs reach new cells ahead of their input buffers (`vds_eco_b:electrical:port_buffers`). `scripts/eco_cones.py` now takes the net after the port's buffer, and its z3 proofs of all 499 touched endpoints pass with it, but the revision has not been made again, so its figures above come from the database before the fix. ECO (a)'s edits are unchanged by it.
-- `make signoff` and `make views-all` from a clean checkout with both ECOs were not run; each ECO took about an hour on 8 threads here (cones 3 minutes, routing 21, repair 27 to 45, sign-off 25).
+- ECO (b) on run route5's database: made up to its repair stage, not yet signed off, checked or given views. On that base it routes at -161.0 ps in A and -140.5 ps in S before repair, so its part of the freeze condition is not met (`signoff/pending`, `eco_slack_reserve`).
+- Release 1.0: `--release` passed on the base; it was not run on the revisions.
+- `make signoff` from a clean checkout: a run of the previous commit was stopped after 25 minutes, at routing, when the base's repair stage changed. It was not run on this commit. The views of the route5 databases were not built.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - A mutant draw with another seed (`--seed 2`) left five survivors in base logic on both revisions; the default draw that sign-off runs catches all.
 
@@ -97,12 +96,13 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 974 s (16.2 minutes) at commit 3baae6b, with other runs loading the machine |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
-| `make final` | the clock trees, routing, repair on the routed database, fill and the GDS |
+| `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, fill and the GDS |
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a` or `_b`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
 | `make views-all` | the views of all three revisions, with their pin tables compared |
 | `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
 | `make signoff` | every stage to GDS, both ECOs, the project's own checks and the whole sign-off run of each revision (hours, outside CI) |
 | `make bench` | the testbench runs under sign-off |
+| `make worst-paths`, `make freeze-trial` | the worst paths of a final database, and the threshold and sizing bounds on stages A and S |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 Stages rerun when the content of their inputs or settings changes. The thread count is fixed in `flow/settings.mk`, because placement repeats exactly only at the same count. `build/` may be a link to a cache folder.
