@@ -59,10 +59,13 @@ repair_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS
 final_inputs := $(BUILD)/repair/$(TOP)_repair.odb flow/common.tcl flow/final.tcl
 final_settings := THREADS FILL_CELLS TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SLVT_LIMIT_PCT
 
+# A stage that was stopped before its end (its runtime.txt opened but empty) also reruns, since its
+# database may hold an intermediate save written under the stage's final name
 define write_stamp
 	@mkdir -p $(@D)
 	@{ $(foreach v,$($(1)_settings),echo '$(v) = $($(v))';) sha256sum $($(1)_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+	@if test -f $(@D)/runtime.txt && ! test -s $(@D)/runtime.txt; then mv $@.new $@; echo "$(1): last run stopped before its end"; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
 $(BUILD)/synth/inputs.sha: FORCE
