@@ -178,6 +178,7 @@ while {1} {
 # PLACES OF NEW CELLS
 # Each new cell starts at the mean place of the placed cells it connects to, in a few rounds so that
 # chains of new cells settle between their ends
+# A new input buffer goes beside its port
 proc neighbours_mean {inst placed} {
     set x 0
     set y 0
@@ -186,6 +187,15 @@ proc neighbours_mean {inst placed} {
         if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R" || [$iterm isOutputSignal]} {
+            set bterms {}
+        } else {
+            set bterms [$net getBTerms]
+        }
+        foreach bterm $bterms {
+            set box [$bterm getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
             if {$other_inst eq $inst || ![dict exists $placed $other_inst]} continue

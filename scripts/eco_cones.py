@@ -1087,13 +1087,26 @@ def main():
         commands.append(f"eco_net {{{name}}}")
         return name
 
-    # An input port's net feeds only its input buffer in the base, so new cells read the buffer's output
+    # An input port's net feeds only its input buffer in the base, so new cells read the buffer's output.
+    # An input that the base leaves unread has no buffer, and gets a new one like the base's.
+    port_buffers = {}
+
     def port_net(port):
         net = base.ports[port][1]
-        buffers = [instance for instance, _ in base.loads.get(net, []) if base.masters[instance].startswith("BUF")]
-        if buffers and len(buffers) == len(base.loads.get(net, [])):
+        loads = base.loads.get(net, [])
+        buffers = [instance for instance, _ in loads if base.masters[instance].startswith("BUF")]
+        if buffers and len(buffers) == len(loads):
             return base.pins[buffers[0]]["Y"]
-        return net
+        if loads:
+            return net
+        if port not in port_buffers:
+            gate = f"{arguments.prefix}input_{re.sub(r'[^A-Za-z0-9]+', '_', port).strip('_')}"
+            port_buffers[port] = new_net()
+            commands.append(f"eco_cell {{{gate}}} BUFx2_ASAP7_75t_R")
+            commands.append(f"eco_connect {{{gate}}} A {{{net}}}")
+            commands.append(f"eco_connect {{{gate}}} Y {{{port_buffers[port]}}}")
+            copied.append(gate)
+        return port_buffers[port]
 
     def base_net_of(source, net):
         nonlocal reused
