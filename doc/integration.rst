@@ -18,7 +18,7 @@ vds_eco_b   ``build/vds_eco_b``   CONTROL bit 2 (BALANCE) steers non-split ops t
                                   with more free entries
 =========== ===================== =========================================================== =============================================
 
-No port changes in name, width, direction or place. ``vds_eco_a`` only delays some non-split ops in admission, so the order, payloads, pair numbers and reports are those of the base. The cycle in which an entry appears on ``c*_q_*``, ``COUNT_STALLS`` and the queue write counts can differ. ``vds_eco_b`` adds BALANCE, which resets to 0, and with BALANCE at 0 it behaves as the base. In ``vds`` and ``vds_eco_a`` that bit is reserved, reads 0 and ignores writes. The rules are in the interface note, section "Revisions".
+No port changes in name, width, direction or place. ``vds_eco_a`` only delays some non-split ops in admission, so the order, payloads, pair numbers and reports are those of the base. The cycle in which an entry appears on ``c*_q_*``, ``COUNT_STALLS`` and the queue write counts can differ. ``vds_eco_b`` adds BALANCE, which resets to 0, and with BALANCE at 0 it behaves as the base. In ``vds`` and ``vds_eco_a`` that bit is reserved, reads 0 and ignores writes. Its write data input ``ahb_hwdata[2]`` is unconnected inside ``vds`` and ``vds_eco_a``, and in ``vds_eco_b`` it drives a ``BUFx2`` beside its pin, as every other used input does, so its pin capacitance in the models differs. The rules are in the interface note, section "Revisions".
 
 We suggest the revision as follows:
 

@@ -175,14 +175,14 @@ The slack before placement comes from a synthesis with ideal wires. The placed f
 Clock plan
 ----------
 
-Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. On the final database of run route4 the project's clock report reads 271.3 ps of insertion and 64.6 ps of skew for ``clk`` at SS, 206.6 and 53.7 ps at TT, and 171.0 and 48.0 ps at FF, with the banks inside the flops' spread.
+Both clock pins sit at the south centre. The plan was a trunk on upper layers to the die centre. The first pass instead lets the tree builder build each tree from its pin, with its upper levels on M4 to M7, BUFx24 drivers and double spacing on the root nets, and that tree met both limits with room (run route1), so we keep it. The farthest sink is about 90 um across and 105 um up from the pin, so the tree has five to six buffer levels. At about 40 ps a level at SS and a trunk of about 60 ps, insertion comes to 260 to 300 ps, against the limit of 350 ps. The four clock gates sit just below the trunk. The banks' clock pins are hung on the register tree after it is built, each through a buffer of its own fed two levels above the flops' leaf buffers. Fed from one level above, the banks arrived about 40 ps after the flops at SS. No useful skew is planned. Skew is measured over the clock pins of the flops and banks, and the clock gates' inputs, which sit higher in the tree, count for insertion only. On the final database of run route5 the project's clock report reads 272.5 ps of insertion and 65.9 ps of skew for ``clk`` at SS, 207.4 and 54.7 ps at TT, and 171.6 and 48.9 ps at FF, with the banks inside the flops' spread.
 
 Power grid
 ----------
 
 Rails on M1 and M2 follow the rows. Upright M5 straps (0.216 um at 5.4 um pitch) carry the current to an M8 and M9 mesh (0.6 um M8 straps at 2.7 um pitch and 1.6 um M9 straps at 10.8 um), whose M9 straps are the block's supply pins. The M8 pitch gives each queue bank's own straps, where most of the drop sits, twice the feed points of 1.6 um straps at 5.4 um. M6 and M7 carry no supply, so they keep their tracks for signals. Each bank's M4 supply stripes are joined by its own M5 straps, which end at the bank's edge, short of the north edge. Each via stack from M5 to M8 has at most eight rows of cuts, because its M6 pads must stay within the 640 nm vertical width that the DRC deck allows on M6. With the full 1.6 um of the M8 strap the pads were 1.5 um tall (run route1).
 
-The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.60% on VDD and 1.50% on VSS at SS with default activity. Sign-off, with the workload's activity, reads 1.38% on the final database of run route4.
+The block's share of the chip's drop is 2% per rail, with 3 mW for each macro. At placement OpenROAD's estimate gives 1.60% on VDD and 1.50% on VSS at SS with default activity. Sign-off, with the workload's activity, reads 1.38% on the final databases of runs route4 and route5.
 
 Protocol models
 ---------------
@@ -263,10 +263,10 @@ Worst setup slack at SS  A              A loop         S
 ======================== ============== ============== ==============
 Base (run route5)        +407.9 ps      +411.2 ps      +344.9 ps
 ECO (a), routed          +100.1 ps      +100.1 ps      +345.0 ps
-ECO (b), routed          -161.0 ps      +357.9 ps      -140.5 ps
+ECO (b), routed          -162.3 ps      +367.5 ps      -139.7 ps
 ======================== ============== ============== ==============
 
-ECO (a) now routes with positive slack in every stage, so its condition is met. ECO (b) improved by 174 ps in A and 159 ps in S against run route4 but still routes negative, so its condition is not met and stays open in ``signoff/pending``. Its new cells start at minimum drive, and the paths through its selects now run from ``u_steer.s_split[1]`` through 19 to 22 levels. The ECO stage's own repair is what closes it.
+ECO (a) now routes with positive slack in every stage, so its condition is met. ECO (b) (run eco_b3) improved by 173 ps in A and 160 ps in S against run route4 but still routes negative, so its condition is not met and stays open in ``signoff/pending``. Its new cells start at minimum drive, and the paths through its selects now run from ``u_steer.s_split[1]`` through 19 to 22 levels. The ECO stage's own repair closes it in two rounds, to +26.9 ps in A and +9.9 ps in S, and the revision is signed off (``runs/eco_b2.rst``).
 
 Revisions
 ---------
@@ -276,8 +276,8 @@ Revisions
 - ``scripts/eco_source.sh`` applies ``eco/NAME/*.patch`` (RTL, reference model and bench) to a copy of the sources.
 - ``flow/synth.tcl`` synthesizes the patched RTL as it does the base. This netlist is the one that equivalence compares against.
 - ``scripts/eco_mark.sh`` synthesizes the base's RTL and the patched RTL once more, with the signals named in ``eco/NAME/points`` kept, so that the old and new function of each change point has a net.
-- ``flow/eco_dump.tcl`` writes the connectivity of the base's final database and of the three netlists, and ``scripts/eco_cones.py`` works out the edits. It finds each change point in the base by the signature of its old function on 8,192 input patterns, keeps only nets that read the same registers and that z3 proves equal, and puts the new function in front of it: a select where the change is one new register's choice, an AND or OR with one new term, or else a copy of the marked netlist's cone. Base nets with the same signature and support serve the copies, and buffers are not copied. The loads of a point that lead only to another point keep the old function, so chains of points do not grow. Every endpoint that the edits reach is then proved equal to the resynthesized patched netlist with z3, and the script fails otherwise.
-- ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked, hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor. It then routes the changed nets and their neighbours.
+- ``flow/eco_dump.tcl`` writes the connectivity of the base's final database and of the three netlists, and ``scripts/eco_cones.py`` works out the edits. It finds each change point in the base by the signature of its old function on 8,192 input patterns, keeps only nets that read the same registers and that z3 proves equal, and puts the new function in front of it: a select where the change is one new register's choice, an AND or OR with one new term, or else a copy of the marked netlist's cone. Base nets with the same signature and support serve the copies, and buffers are not copied. A copied gate reads an input port after the port's input buffer, and an input that the base leaves unread (``ahb_hwdata[2]`` under ECO (b)) gets a new buffer like the base's. The loads of a point that lead only to another point keep the old function, so chains of points do not grow. Every endpoint that the edits reach is then proved equal to the resynthesized patched netlist with z3, and the script fails otherwise.
+- ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked (a new input buffer beside its port), hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor. It then routes the changed nets and their neighbours.
 - ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed. It estimates the nets it changes from placement, so it runs again on the new extraction, up to ``ECO_REPAIR_ROUNDS`` times, until setup at SS is met.
 - ``flow/final.tcl`` adds fill and writes the GDS, as for the base.
 

@@ -42,8 +42,8 @@ SLVT share (final stage)                    2.3%
 
 Checks of the project on the revision's final database (``make eco-checks-a``) pass: ``make clocks`` (``clk`` 272.2 ps of insertion and 65.7 ps of skew at SS, 207.1 and 54.4 ps at TT, 171.3 and 48.6 ps at FF; ``hclk`` 82.8 and 4.1 ps at SS), the four-state check on the patched RTL and on the final netlist, the floorplan and scan check, and the scan shift through all 16 chains.
 
-``signoff run signoff/vds_eco_a.toml --release`` (-j 4, beside the ECO (b) repair stage, 1,256 s) on the same database compared the record and gave::
+``signoff run signoff/vds_eco_a.toml --release`` on the same database compared the record and gave the same verdict twice, before and after the bench gained a test in ``test=registers`` (the second at commit b90d385)::
 
     SIGNOFF PASS vds_eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Not run: ``make views`` on its database.
+``make views-all`` built the revision's views from the same database, with the pin table of the base.

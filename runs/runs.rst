@@ -19,7 +19,8 @@ eco_a  3baae6b   sign-off     +9.1       0          +5.0       0          0     
 eco_b  3baae6b   sign-off     +6.3       0          +4.7       0          0         6,649     eco_b.rst (ECO (b), one electrical item open)
 route5 see note  sign-off     +19.0      0          +3.8       0          0         6,630     route5.rst (reserve for the late changes, netlist freeze)
 eco_a2 see note  sign-off     +18.5      0          +4.7       0          0         6,640     eco_a2.rst (ECO (a) on route5's database)
-eco_b2 see note  repair       -161.0     -37,052.9  +0.3       0          0         n/a       route5.rst (ECO (b) on route5's database, before repair)
+eco_b2 b4f4ded   sign-off     +13.1      0          +5.0       0          0         6,656     eco_b2.rst (ECO (b) on route5's database, one electrical item open)
+eco_b3 b90d385   sign-off     +9.9       0          +5.1       0          0         6,656     eco_b2.rst (ECO (b) with a buffer on ahb_hwdata[2])
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -30,4 +31,4 @@ route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repai
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
 
-route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 and eco_b2 ran the ECO stages of that commit on route5's final database.
+route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 ran the ECO stages of that commit on route5's final database, and eco_b2 and eco_b3 ran those of the commits named on the same database.

@@ -8,13 +8,13 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
-Release 1.0 is not made, because ECO (b) is not signed off on the current base. The figures below come from the runs named, on the databases that the committed flow builds.
+Every revision gives SIGNOFF PASS, recorded with `--record`, and `signoff run --release` passes at every level. Release 1.0 waits only for the run of `make signoff` from a clean checkout, whose ECO (b) stages were still running at this commit. The figures below come from the runs named, on the databases that the committed flow builds.
 
-| Revision | Sign-off | Record |
-|---|---|---|
-| `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`); `--release` gave **SIGNOFF PASS**, 29 passed with the record compared | `runs/route5.rst`, `runs/freeze.rst` |
-| `vds_eco_a` | **SIGNOFF PASS**, 29 checks passed, none failed (`--record`); `--release` not run yet | `runs/eco_a2.rst` |
-| `vds_eco_b` | not signed off on the current base: its ECO stage was still repairing when these figures were taken. On the earlier base (run route4) it failed one electrical item that `scripts/eco_cones.py` now avoids (`signoff/pending`) | `runs/eco_b.rst` |
+| Revision | Sign-off | `--release` | Record |
+|---|---|---|---|
+| `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`, run route5) | **SIGNOFF PASS**, 29 passed with the record compared (at commit b90d385) | `runs/route5.rst`, `runs/freeze.rst` |
+| `vds_eco_a` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_a2) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_a2.rst` |
+| `vds_eco_b` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_b3) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_b2.rst` |
 
 ## Targets and results of the base
 
@@ -53,22 +53,23 @@ Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest 
 
 Each revision is signed off with the same locked limits as the base (`signoff/vds_eco_a.toml`, `signoff/vds_eco_b.toml`), and its ports, pins, pin order, outline and clock tree are held to the frozen base.
 
-| Figure | `vds_eco_a` (run eco_a2) |
-|---|---|
-| Cells added, moved, removed (limit 1.5% of 49,219) | 90, 0, 8 (0.20%) |
-| Cells resized | 0 |
-| Setup WNS `func`, SS / TT / FF, TNS 0 | +18.5 / +254.8 / +360.8 ps |
-| Setup WNS `shift`, SS / TT / FF | +708.7 / +881.3 / +972.6 ps |
-| Hold WNS, both modes, FF / TT / SS | +4.7 / +10.3 / +19.1 ps |
-| Clock insertion / skew, SS / TT / FF (`make clocks`, limits 350 / 80 ps) | `clk` 272.2 / 65.7, 207.1 / 54.4, 171.3 / 48.6 ps; `hclk` 82.8 / 4.1, 61.3 / 3.8, 50.0 / 3.8 ps |
-| Static IR drop (limit 2%) | 1.38% |
-| Power on the workload, TT | 112.5 mW (leakage 1.6) |
-| DRC | 0 judged markers |
-| Utilisation (46%) | 46.0% |
-| SLVT share (limit 28%) | 2.3% |
-| Equivalence, own checks | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift |
+| Figure | `vds_eco_a` (run eco_a2) | `vds_eco_b` (run eco_b3) |
+|---|---|---|
+| Cells added, moved, removed (limit 1.5% of 49,219) | 90, 0, 8 (0.20%) | 259, 0, 19 (0.56%) |
+| Cells resized | 0 | 1 |
+| Setup WNS `func`, SS / TT / FF, TNS 0 | +18.5 / +254.8 / +360.8 ps | +9.9 / +253.9 / +360.7 ps |
+| Setup WNS `shift`, SS / TT / FF | +708.7 / +881.3 / +972.6 ps | +708.0 / +881.0 / +972.4 ps |
+| Hold WNS, both modes, FF / TT / SS | +4.7 / +10.3 / +19.1 ps | +5.1 / +9.9 / +18.8 ps |
+| Clock insertion / skew, SS / TT / FF (`make clocks`, limits 350 / 80 ps) | `clk` 272.2 / 65.7, 207.1 / 54.4, 171.3 / 48.6 ps; `hclk` 82.8 / 4.1, 61.3 / 3.8, 50.0 / 3.8 ps | `clk` 272.7 / 65.9, 207.5 / 54.6, 171.6 / 48.7 ps; `hclk` 83.1 / 4.4, 61.7 / 4.2, 50.4 / 4.2 ps |
+| Static IR drop (limit 2%) | 1.38% | 1.38% |
+| Power on the workload, TT | 112.5 mW (leakage 1.6) | 112.6 mW (leakage 1.6) |
+| DRC | 0 judged markers | 0 judged markers |
+| Utilisation (46%) | 46.0% | 46.1% |
+| SLVT share (limit 28%) | 2.3% | 2.3% |
+| Equivalence, own checks | pass: resynthesized netlist and RTL; four-state, floorplan and scan, scan shift | pass: the same |
+| Setup at SS before the ECO's repair, A / S | +100.1 / +345.0 ps | -162.3 / -139.7 ps |
 
-Figures are from `signoff run signoff/vds_eco_a.toml --record` on run eco_a2, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks`) and the SLVT share (final stage). The revision has the typical-only bank model of the base, so its bank figures are estimates as well. ECO (b) on the current base had routed at -161.0 ps at SS before its repair when these figures were taken. Its figures on the earlier base are in `runs/eco_b.rst`.
+Figures are from `signoff run signoff/vds_eco_X.toml --record` on each run, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks`), the SLVT share (final stage) and the slack before repair (`make worst-paths`). The revisions have the typical-only bank model of the base, so their bank figures are estimates as well. ECO (b) costs more than the reserve in A and S, so it routes with negative slack, and its own repair stage closes it in two rounds.
 
 ## What is closed and what is open
 
@@ -79,14 +80,14 @@ Closed:
 - The self-checking testbench and its reference model: twelve runs pass, with mutants and coverage, in CI and in sign-off, and on each revision with its bench patch.
 - Constraints for `func` and `shift`.
 - The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views (`make views`, `make views-all`).
-- The project's own checks on the base and on ECO (a): floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
+- The project's own checks on all three revisions: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
+- Both late changes, signed off on run route5's database with 0.20% (ECO (a)) and 0.56% (ECO (b)) of the base's instances disturbed, and the views of all three revisions, with the same pin table (`make views-all`).
 
 Open:
-- ECO (b) on run route5's database: made up to its repair stage, not yet signed off, checked or given views. On that base it routes at -161.0 ps in A and -140.5 ps in S before repair, so its part of the freeze condition is not met (`signoff/pending`, `eco_slack_reserve`).
-- Release 1.0: `--release` passed on the base; it was not run on the revisions.
-- `make signoff` from a clean checkout: a run of the previous commit was stopped after 25 minutes, at routing, when the base's repair stage changed. It was not run on this commit. The views of the route5 databases were not built.
+- The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
+- `make signoff` from a clean checkout: the run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list of 2787c14 were pulled into it before its ECO stages. It rebuilt route4's routing and route5's repair exactly (same extracted parasitics, same repair summary), gave SIGNOFF PASS for `vds` (29 passed) and for `vds_eco_a` (30 passed, the repair summary of run eco_a2), and was still making ECO (b) at this commit. It was held for 55 minutes while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
-- A mutant draw with another seed (`--seed 2`) left five survivors in base logic on both revisions; the default draw that sign-off runs catches all.
+- Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
 
 ## Use
 
@@ -94,7 +95,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 974 s (16.2 minutes) at commit 3baae6b, with other runs loading the machine |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 948 s (15.8 minutes) at commit b90d385, beside an ECO repair stage on eight threads |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, fill and the GDS |
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a` or `_b`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
