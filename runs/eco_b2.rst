@@ -75,3 +75,5 @@ SLVT share (final stage)                    2.3%
 Checks of the project on the final database (``make eco-checks-b``) pass: ``make clocks`` (``clk`` 272.7 ps of insertion and 65.9 ps of skew at SS, 207.5 and 54.6 ps at TT, 171.6 and 48.7 ps at FF; ``hclk`` 83.1 and 4.4 ps at SS), the four-state check on the patched RTL and on the final netlist, the floorplan and scan check, and the scan shift through all 16 chains (616 edges on each clock). ``make views-all`` built the views of all three revisions from the working build, and their pin tables are the same.
 
 The freeze condition stays unmet for this change: the reserve did not cover its cost in A and S, and the revision meets timing only after its own repair (``signoff/pending``, ``eco_slack_reserve``).
+
+``make signoff`` in a clean checkout later made this revision again from scratch and gave the same routing and repair summaries, and SIGNOFF PASS with 30 passed (the record compared).

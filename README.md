@@ -8,7 +8,7 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
-Every revision gives SIGNOFF PASS, recorded with `--record`, and `signoff run --release` passes at every level. Release 1.0 waits only for the run of `make signoff` from a clean checkout, whose ECO (b) stages were still running at this commit. The figures below come from the runs named, on the databases that the committed flow builds.
+Release 1.0 is the commit tagged `v1.0`. Every revision gives SIGNOFF PASS, recorded with `--record`, `signoff run --release` passes at every level, and `make signoff` from a clean checkout rebuilt all three revisions and gave SIGNOFF PASS at every level with the project's own checks passing. The figures below come from the runs named, on the databases that the committed flow builds.
 
 | Revision | Sign-off | `--release` | Record |
 |---|---|---|---|
@@ -81,11 +81,11 @@ Closed:
 - Constraints for `func` and `shift`.
 - The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views (`make views`, `make views-all`).
 - The project's own checks on all three revisions: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
+- `make signoff` from a clean checkout. The run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list and record of 4615093 were pulled into it before its ECO stages. It rebuilt route4's routing, route5's repair and the routing and repair of eco_a2 and eco_b3 exactly (the same parasitics and repair summaries), passed every own check and gave SIGNOFF PASS for `vds` (29 passed), `vds_eco_a` (30) and `vds_eco_b` (30). It took 16,851 s (4.7 hours) of its own: 956 s to the clock trees, then 15,895 s from routing to the last sign-off, not counting 3,272 s for which it was held while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together. Other runs shared the machine throughout. `make views-all` then built the views of all three revisions in that checkout in 790 s, with pin tables equal to each other and to the working build's.
 - Both late changes, signed off on run route5's database with 0.20% (ECO (a)) and 0.56% (ECO (b)) of the base's instances disturbed, and the views of all three revisions, with the same pin table (`make views-all`).
 
 Open:
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
-- `make signoff` from a clean checkout: the run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list of 2787c14 were pulled into it before its ECO stages. It rebuilt route4's routing and route5's repair exactly (same extracted parasitics, same repair summary), gave SIGNOFF PASS for `vds` (29 passed) and for `vds_eco_a` (30 passed, the repair summary of run eco_a2), and was still making ECO (b) at this commit. It was held for 55 minutes while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
 
