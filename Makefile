@@ -4,6 +4,7 @@ include flow/settings.mk
 -include mk/ci.mk
 -include mk/views.mk
 -include mk/paths.mk
+-include mk/grade.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -13,6 +14,13 @@ SHELL := bash
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/vds
+
+# SPEED GRADE
+# A build folder named after the 900 MHz grade takes its settings
+ifeq ($(notdir $(BUILD)),vds_900)
+include flow/settings_900.mk
+endif
+
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' $(DESIGN_JSON))

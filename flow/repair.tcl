@@ -152,55 +152,58 @@ proc reserve_report {step} {
 puts $summary [format "%-14s %-14s %10s %12s" "" "" "A ps at SS" "S ps at SS"]
 reserve_report repaired
 
-global_route -start_incremental
-estimate_parasitics -placement
-read_extracted $stage_dir/$top\_repair.spef
-proc clock_pin {pin} {
-    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
-        if {[get_property $other lib_pin_name] eq "CLK"} {
-            return $other
+# A build that takes no late change holds no reserve, and its repair ends with the first round
+if {$::env(RESERVE_A_PS) > 0 || $::env(RESERVE_S_PS) > 0} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_extracted $stage_dir/$top\_repair.spef
+    proc clock_pin {pin} {
+        foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $other lib_pin_name] eq "CLK"} {
+                return $other
+            }
+        }
+        fail "register of [get_full_name $pin] has no CLK pin"
+    }
+    set clock_pins [dict create]
+    dict for {stage patterns} $stages {
+        set reserve $::env(RESERVE_$stage\_PS)
+        foreach pin [stage_pins $patterns] {
+            dict set clock_pins [clock_pin $pin] $reserve
         }
     }
-    fail "register of [get_full_name $pin] has no CLK pin"
-}
-set clock_pins [dict create]
-dict for {stage patterns} $stages {
-    set reserve $::env(RESERVE_$stage\_PS)
-    foreach pin [stage_pins $patterns] {
-        dict set clock_pins [clock_pin $pin] $reserve
+    set probe [lindex [stage_pins [dict get $stages A]] 0]
+    set probe_clock [clock_pin $probe]
+    set slack_before [endpoint_slack $probe]
+    set_clock_uncertainty -setup 0 $probe_clock
+    set clock_uncertainty [expr {[endpoint_slack $probe] - $slack_before}]
+    unset_clock_uncertainty -setup $probe_clock
+    dict for {pin reserve} $clock_pins {
+        set_clock_uncertainty -setup [expr {$clock_uncertainty + $reserve - $::env(ROUTED_SETUP_MARGIN_PS)}] $pin
     }
-}
-set probe [lindex [stage_pins [dict get $stages A]] 0]
-set probe_clock [clock_pin $probe]
-set slack_before [endpoint_slack $probe]
-set_clock_uncertainty -setup 0 $probe_clock
-set clock_uncertainty [expr {[endpoint_slack $probe] - $slack_before}]
-unset_clock_uncertainty -setup $probe_clock
-dict for {pin reserve} $clock_pins {
-    set_clock_uncertainty -setup [expr {$clock_uncertainty + $reserve - $::env(ROUTED_SETUP_MARGIN_PS)}] $pin
-}
-puts $summary [format "reserve clock pins %6d, clock uncertainty %.1f ps" [dict size $clock_pins] $clock_uncertainty]
+    puts $summary [format "reserve clock pins %6d, clock uncertainty %.1f ps" [dict size $clock_pins] $clock_uncertainty]
 
-set pins_before [net_pins]
-set status [dict create]
-foreach inst [$block getInsts] {
-    dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-foreach pin [dict keys $clock_pins] {
-    unset_clock_uncertainty -setup $pin
-}
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
-read_constraints $::env(SHIFT_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
-read_constraints $::env(SDC_FILES)
+    set pins_before [net_pins]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+    }
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    foreach pin [dict keys $clock_pins] {
+        unset_clock_uncertainty -setup $pin
+    }
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+    read_constraints $::env(SHIFT_SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
+    read_constraints $::env(SDC_FILES)
 
-set changed [legalise_changed $status $stage_dir/check_placement_reserve.rpt]
-reroute_changed $pins_before $changed $stage_dir/congestion_reserve.rpt
-extract_repaired
-slack_summary reserved {}
-reserve_report reserved
+    set changed [legalise_changed $status $stage_dir/check_placement_reserve.rpt]
+    reroute_changed $pins_before $changed $stage_dir/congestion_reserve.rpt
+    extract_repaired
+    slack_summary reserved {}
+    reserve_report reserved
+}
 puts $summary "shift_free also times the paths from scan_en and test_mode, so only its hold figures apply"
 close $summary

@@ -9,7 +9,7 @@ ci-bench:
 early: place
 	signoff run signoff/vds.toml -j $(THREADS) --early $(BUILD)/place/$(TOP)_place.odb --out build/signoff-early
 
-ci: ci-bench four-state four-state-bad ci-flow four-state-netlist four-state-netlist-bad early check-floorplan check-floorplan-bad scan-shift
+ci: ci-bench four-state four-state-bad ci-flow four-state-netlist four-state-netlist-bad early early-grade check-floorplan check-floorplan-bad scan-shift
 
 # FOUR-STATE RESET CHECK
 # Icarus, with every register unknown at the start. four-state-bad removes the reset of the queue's
@@ -58,9 +58,13 @@ four-state-netlist-bad: $(four_state_netlist_source)
 	echo "FOUR-STATE-NETLIST-BAD PASSED: the check fails on the flop without reset"
 
 # SIGN-OFF
-# Every stage to GDS, the project's own checks, then the whole sign-off run, for the base and then for
-# each late change
-.PHONY: signoff
-signoff: final clocks four-state four-state-final check-floorplan scan-shift worst-paths
+# Every stage to GDS, the project's own checks, then the whole sign-off run, for the base, each late
+# change and the 900 MHz grade in turn. The levels run one after another, because the routing and repair
+# stages of two levels would not fit in memory together.
+.PHONY: signoff signoff-base
+signoff-base: final clocks four-state four-state-final check-floorplan scan-shift worst-paths
 	signoff run signoff/vds.toml -j $(THREADS) --out build/signoff/vds
+
+signoff: signoff-base
 	$(MAKE) --no-print-directory $(addprefix signoff-eco-,$(ECO_NAMES))
+	$(MAKE) --no-print-directory signoff-grade

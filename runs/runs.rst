@@ -31,4 +31,6 @@ route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repai
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
 
+Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs route5, eco_a2 and eco_b3, which that commit's flow rebuilds.
+
 route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 ran the ECO stages of that commit on route5's final database, and eco_b2 and eco_b3 ran those of the commits named on the same database.

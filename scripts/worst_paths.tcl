@@ -86,6 +86,39 @@ foreach path [worst_paths 10] {
     puts $report [path_line $path]
 }
 puts $report ""
+
+# FAILING ENDPOINTS
+# Counted by the unit or port that launches the path and the group of its endpoint
+proc start_label {pin} {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+        return [regsub {\[\d+\]$} $name {}]
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp {^(u_[^.]+)\.} $cell -> unit]} {
+        return $unit
+    }
+    return [regsub {(\[\d+\])?_reg$} $cell {}]
+}
+set failing [dict create]
+set total 0.0
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack >= 0} continue
+    set key "[start_label [get_property $path startpoint]] -> [endpoint_label [get_property $path endpoint]]"
+    lassign [expr {[dict exists $failing $key] ? [dict get $failing $key] : {0 0.0}}] ends worst
+    dict set failing $key [list [incr ends] [expr {min($worst, $slack)}]]
+    set total [expr {$total + $slack}]
+    incr count
+}
+puts $report "Failing setup endpoints, $source"
+puts $report [format "%d endpoints, TNS %.1f ps" $count $total]
+puts $report [format "%-40s %9s %8s" "start -> end" endpoints "worst ps"]
+foreach entry [lsort -real -index 2 [lmap {key value} $failing {list $key {*}$value}]] {
+    puts $report [format "%-40s %9d %8.1f" {*}$entry]
+}
+puts $report ""
 close $report
 
 # GROUPS

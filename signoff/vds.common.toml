@@ -6,18 +6,6 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/vds_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vds_shift.sdc"]
-
-[timing]
-max_delay_ns = 1.25                  # every crossing between clk and hclk is bounded to one clk period
-
 # CROSSINGS, HCLK TO CLK
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = ["signoff/vds.limits.toml", "signoff/vds.common.toml"]
+include = ["signoff/vds.limits.toml", "signoff/vds.modes.toml", "signoff/vds.common.toml"]
 design = "design.json"
 patience = 4
 
