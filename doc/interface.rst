@@ -234,7 +234,7 @@ Each CONTROL bit reaches the core domain through its own synchronizer, two to th
 
 **Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) one cycle after it happens. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. A queue entry is counted in ``COUNT_Q0_WRITES`` or ``COUNT_Q1_WRITES`` one cycle after it enters the M register, one cycle before its bank write. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
 
-**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. At the nominal clocks a counter read has 4 wait states. A read whose address phase comes in the last cycle of another counter read first waits for the old acknowledge to fall and has 7, and one fewer for each idle cycle between them, down to 4. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
+**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. At the nominal clocks a counter read has 4 wait states. A read whose address phase comes in the last cycle of another counter read first waits for the old acknowledge to fall and has 7, and one fewer for each idle cycle between them, down to 4. In the 900 MHz grade (``clk`` at 1.111 ns, ``hclk`` at 2.5 ns) the core side of the handshake is shorter, so a counter read has 3 or 4 wait states, depending on the phase of the two clocks, and a read soon after another has at most as many as at the nominal clocks. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
 
 The snapshot register has no reset and loads only when the core sees a new request. A core reset during a read therefore never changes the data that the slave returns. A read that is waiting when the slave sees the core go into reset ends with ERROR, and a read that has already seen the acknowledge ends OKAY with the counter's value from before the reset.
 
@@ -279,6 +279,8 @@ Revisions
 ---------
 
 The block is delivered in three revisions with the same ports, pins and timing budgets. The base revision ``vds`` is what the sections above describe. ``vds_eco_a`` and ``vds_eco_b`` each change one rule of the base, and each is made from the base alone, so either can be taken without the other. No revision holds both changes.
+
+The 900 MHz grade ``vds_900`` is the base revision closed with ``clk`` at 1.111 ns. Cycle for cycle it behaves as ``vds``, and only the wait states of a counter read, which depend on the ratio of the clocks, differ ("Counter reads" above). Its port budgets scale with the period, as the integration note gives.
 
 ========== ============================================================= ================================
 Revision   Change                                                        Seen at

@@ -283,3 +283,25 @@ Revisions
 
 Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,219 instances.
 
+
+900 MHz grade
+-------------
+
+The grade ``vds_900`` is the same block closed with ``clk`` at 1,111 ps, for a processor bin whose cores and neighbours run faster. Its RTL, ports, pins and pin order, macros and their places, outline, power grid and clock structure are the base's, so the integrator's floorplan does not change, and ``hclk`` (2.5 ns) and scan shift (10 ns) are as in the base. It is built by the base's scripts in ``build/vds_900``, with the settings of ``flow/settings_900.mk`` and its own constraints (``constraints/vds_900_func.sdc``, ``constraints/vds_900_shift.sdc``), and signed off by ``signoff/vds_900.toml``.
+
+The core ports keep the base's share of the period, and the AHB-Lite ports their 1,000 ps:
+
+============================================ =========== ============ ============
+Ports                                        Share       Base         Grade
+============================================ =========== ============ ============
+Rename inputs, cluster inputs, ``rst_n``     44.8%       560 ps       497.7 ps
+``ren_ready``, ROB report outputs            40%         500 ps       444.4 ps
+Queue outputs                                50%         625 ps       555.5 ps
+Scan ports of chains 0 to 14                 50%         625 ps       555.5 ps
+AHB-Lite ports, ``hresetn``, chain 15        fixed       1,000 ps     1,000 ps
+Crossings between ``clk`` and ``hclk``       one period  1,250 ps     1,111 ps
+============================================ =========== ============ ============
+
+At SS the 1,111 ps period loses 40 ps to uncertainty, about 5% of each path to the OCV derate and about 60 ps to clock-to-output and setup, which leaves about 960 ps of logic and wire per stage, against about 1,080 ps in the base. The grade takes no late change, so its repair keeps no reserve in A and S (``RESERVE_A_PS`` and ``RESERVE_S_PS`` are 0, and the repair stage ends after its first round).
+
+Synthesis with the grade's period gives the base's netlist exactly. ABC's own estimate of the worst path at SS, with no wires and no placement buffers, is 917 ps, below 1,111 ps, so ABC has nothing to map for. The grade therefore starts from the base's netlist, and the repair after the clock tree and after routing, which may use SLVT cells up to the 28% share, makes up the difference.

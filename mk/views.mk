@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Built from what make final and the repair stage wrote, which views reads as it stands and never
 # rebuilds. Each view is made again when the content of its inputs or its settings changes.
-VIEWS_REVISIONS ?= build/vds build/vds_eco_a build/vds_eco_b
+VIEWS_REVISIONS ?= build/vds build/vds_eco_a build/vds_eco_b build/vds_900
 .PHONY: views views-all
 
 # The Makefile reads this file before it sets BUILD and TOP, so views starts a second make with both
@@ -15,7 +15,7 @@ views_check = missing=0; \
 			[[ -s $$build/$$file ]] || { echo "VIEWS FAILED: $$build/$$file is missing or empty"; missing=1; }; \
 		done; \
 	done; \
-	if (( missing )); then echo "VIEWS FAILED: every revision needs its final stage first (make final, eco-a or eco-b)"; exit 1; fi
+	if (( missing )); then echo "VIEWS FAILED: every revision needs its final stage first (make final, eco-a, eco-b or grade)"; exit 1; fi
 
 views:
 	@$(call views_check,$(BUILD))

@@ -17,12 +17,12 @@ with open(args.base) as source:
 clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
 if len(clocks) != 1:
     raise SystemExit(f"{args.base}: {len(clocks)} clocks on port {args.clock}")
+
+# Sign-off runs every bench run at the first clock's period, so the workload's activity is the grade's own
 period = float(args.period_ns)
 clocks[0]["period_ns"] = period
 clocks[0]["target_ns"] = period
 
-# Every bench run at the grade's clock, so that the workload's activity is the grade's own
-design["bench"]["plusargs"] = [f"{run} +period_ns={args.period_ns}" for run in design["bench"]["plusargs"]]
 design["flow"]["sdc"] = args.sdc
 
 with open(args.out, "w") as out:
