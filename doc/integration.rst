@@ -1,7 +1,7 @@
 Sokolov-VDS integration
 =======================
 
-Sokolov-VDS is handed to chip integration as one flat hard block, ``vds``, in ASAP7. It is closed at 800 MHz at SS, with hold met at FF, in two modes (``func`` and scan ``shift``). The block comes in three revisions with the same ports, pins, outline, supply grid and clock trees. The ports and their behaviour are given in the Sokolov-VDS interface note.
+Sokolov-VDS is handed to chip integration as one flat hard block, ``vds``, in ASAP7. It is closed at 800 MHz at SS, with hold met at FF, in two modes (``func`` and scan ``shift``). The block comes in three revisions with the same ports, pins, outline, supply grid and clock trees, and in a 900 MHz grade of the base. The ports and their behaviour are given in the Sokolov-VDS interface note.
 
 Revisions
 ---------
@@ -20,6 +20,22 @@ vds_eco_b   ``build/vds_eco_b``   CONTROL bit 2 (BALANCE) steers non-split ops t
 
 No port changes in name, width, direction or place. ``vds_eco_a`` only delays some non-split ops in admission, so the order, payloads, pair numbers and reports are those of the base. The cycle in which an entry appears on ``c*_q_*``, ``COUNT_STALLS`` and the queue write counts can differ. ``vds_eco_b`` adds BALANCE, which resets to 0, and with BALANCE at 0 it behaves as the base. In ``vds`` and ``vds_eco_a`` that bit is reserved, reads 0 and ignores writes. Its write data input ``ahb_hwdata[2]`` is unconnected inside ``vds`` and ``vds_eco_a``, and in ``vds_eco_b`` it drives a ``BUFx2`` beside its pin, as every other used input does, so its pin capacitance in the models differs. The rules are in the interface note, section "Revisions".
 
+The 900 MHz grade ``vds_900`` is a fourth deliverable: the base revision closed with ``clk`` at 1.111 ns in ``build/vds_900``, for chips whose cores and neighbours run faster. It has the base's function, ports, pins and pin order, outline, macros and their places, supply grid and clock structure, so the chip's floorplan takes it in place of ``vds`` unchanged. What differs is listed below.
+
+=========================== ======================================= =======================================
+Item                        ``vds``                                 ``vds_900``
+=========================== ======================================= =======================================
+``clk`` period              1.25 ns                                 1.111 ns
+Rename, cluster inputs      560 ps outside the block                497.7 ps (44.8% of the period)
+``ren_ready``, ROB outputs  500 ps                                  444.4 ps (40%)
+Queue outputs               625 ps                                  555.5 ps (50%)
+Crossing bounds             1.25 ns                                 1.111 ns
+Counter read wait states    4 (up to 7 back to back)                3 or 4 (up to 7 back to back)
+Netlist, GDS, SPEF, models  built from the base's flow              built by the same flow at 1.111 ns
+=========================== ======================================= =======================================
+
+The AHB-Lite ports keep their 1,000 ps, and ``hclk`` and scan shift are as in the base. The threshold mix and power of the grade are given with its figures in the README.
+
 We suggest the revision as follows:
 
 - ``vds`` when the chip needs neither change.
@@ -31,9 +47,9 @@ An ECO revision can be taken once its own sign-off run passes (``signoff/vds_eco
 Views
 -----
 
-We build the views with ``make views`` once the final stage has run. ``make views BUILD=build/vds_eco_a`` and ``make views BUILD=build/vds_eco_b`` do the same for an ECO revision, and ``make views-all`` builds all three. Each revision's views are written to ``views/`` in its build folder, from its final database, netlist and GDS (``final/vds_final.*``) and from the SPEF of its last routing (``repair/vds_repair.spef``). The targets read these files as they are and never rerun a flow stage.
+We build the views with ``make views`` once the final stage has run. ``make views BUILD=build/vds_eco_a``, ``make views BUILD=build/vds_eco_b`` and ``make views BUILD=build/vds_900`` do the same for an ECO revision and for the grade, and ``make views-all`` builds all four. Each revision's views are written to ``views/`` in its build folder, from its final database, netlist and GDS (``final/vds_final.*``) and from the SPEF of its last routing (``repair/vds_repair.spef``). The targets read these files as they are and never rerun a flow stage.
 
-``make views-all`` first checks these four inputs for every revision and fails with the name of each missing one before it builds anything. It then builds each revision in turn and compares the three pin tables. A tool error, an empty view or a failed check stops the build, and a view whose own check fails is deleted. Each view is built again only when the content of its inputs or its settings changes. The thread count is not among the settings, so a run with another ``THREADS`` rebuilds nothing. On unchanged inputs ``make views`` takes about 3 s.
+``make views-all`` first checks these four inputs for every revision and fails with the name of each missing one before it builds anything. It then builds each revision in turn and compares the four pin tables. A tool error, an empty view or a failed check stops the build, and a view whose own check fails is deleted. Each view is built again only when the content of its inputs or its settings changes. The thread count is not among the settings, so a run with another ``THREADS`` rebuilds nothing. On unchanged inputs ``make views`` takes about 3 s.
 
 ================= ============= ======== ===============================================================
 File              View          Corner   How it is made
@@ -50,7 +66,7 @@ File              View          Corner   How it is made
 ``vds_pins.txt``  pin table     all      ``scripts/pin_table.tcl`` on the final database
 ================= ============= ======== ===============================================================
 
-SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. The kit has one set of extraction rules, so the same SPEF serves every corner. The final stage adds only fill to the repaired database, so the repair stage's SPEF is the extraction of the final routing, and it is not extracted again.
+The grade's models and SDC files are written from its own constraints (``constraints/vds_900_func.sdc`` and ``constraints/vds_900_shift.sdc``), under the same file names. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. The kit has one set of extraction rules, so the same SPEF serves every corner. The final stage adds only fill to the repaired database, so the repair stage's SPEF is the extraction of the final routing, and it is not extracted again.
 
 These checks run while the views are built:
 
@@ -110,7 +126,7 @@ Clocks
 ======== ============= ============ ===================================================
 Port     ``func``      ``shift``    Notes
 ======== ============= ============ ===================================================
-clk      1.25 ns       10 ns        core clock, south centre
+clk      1.25 ns       10 ns        core clock, south centre; 1.111 ns in ``vds_900``
 hclk     2.5 ns        10 ns        AHB-Lite clock, asynchronous to ``clk``
 ======== ============= ============ ===================================================
 

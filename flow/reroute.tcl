@@ -84,8 +84,15 @@ proc route_changed {report} {
             fail "detailed routing stopped on attempt $attempt: $message"
         }
         puts $report "detailed route attempt $attempt stopped at $pin"
-        regsub -all {\\} $pin {} pin
-        set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        # The router escapes the brackets of a bus bit in the name, which the database may hold either way
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            fail "detailed routing stopped at $pin, whose cell is not in the database"
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {

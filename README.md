@@ -98,15 +98,18 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 948 s (15.8 minutes) at commit b90d385, beside an ECO repair stage on eight threads |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, fill and the GDS |
-| `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a` or `_b`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
-| `make views-all` | the views of all three revisions, with their pin tables compared |
+| `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a`, `_b` or `build/vds_900`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
+| `make views-all` | the views of all four, with their pin tables compared |
 | `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
-| `make signoff` | every stage to GDS, both ECOs, the project's own checks and the whole sign-off run of each revision (hours, outside CI) |
+| `make grade` | the 900 MHz grade into `build/vds_900/`: the base's RTL and flow with `flow/settings_900.mk` and the grade's constraints |
+| `make grade-evidence` | the base's final database and parasitics timed with the grade's constraints, into `build/vds_900/evidence/` |
+| `make signoff` | every stage to GDS of all four levels, the project's own checks and the whole sign-off run of each, in the order `vds`, `vds_eco_a`, `vds_eco_b`, `vds_900` (hours, outside CI) |
+| `make signoff-base`, `make signoff-eco-a`, `make signoff-eco-b`, `make signoff-grade` | one level of `make signoff`, with the stages it needs |
 | `make bench` | the testbench runs under sign-off |
 | `make worst-paths`, `make freeze-trial` | the worst paths of a final database, and the threshold and sizing bounds on stages A and S |
 | `make model` | the two Murphi protocol models (outside CI) |
 
-Stages rerun when the content of their inputs or settings changes. The thread count is fixed in `flow/settings.mk`, because placement repeats exactly only at the same count. `build/` may be a link to a cache folder.
+Stages rerun when the content of their inputs or settings changes. A `make signoff` that stops, at the end of a session or on a lost machine, resumes when it is started again in the same checkout and build folder: every stage whose inputs are unchanged and whose run ended is kept, and a stage that was stopped before its end runs again. The levels' sign-off runs are not kept and run again, so a run that is left with only the last level to do can be finished with that level's target alone (`make signoff-eco-b` or `make signoff-grade`). A level's routing and repair stages each peak at about 22 GB on eight threads, so two levels must not be built at the same time on a 47 GB machine. The thread count is fixed in `flow/settings.mk`, because placement repeats exactly only at the same count. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
