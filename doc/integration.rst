@@ -27,6 +27,8 @@ Item                        ``vds``                                 ``vds_900``
 =========================== ======================================= =======================================
 ``clk`` period              1.25 ns                                 1.111 ns
 Rename, cluster inputs      560 ps outside the block                497.7 ps (44.8% of the period)
+``rst_n``                   560 ps                                  497.7 ps (44.8%)
+Scan ports, chains 0 to 14  625 ps                                  555.5 ps (50%)
 ``ren_ready``, ROB outputs  500 ps                                  444.4 ps (40%)
 Queue outputs               625 ps                                  555.5 ps (50%)
 Crossing bounds             1.25 ns                                 1.111 ns

@@ -298,10 +298,13 @@ Rename inputs, cluster inputs, ``rst_n``     44.8%       560 ps       497.7 ps
 ``ren_ready``, ROB report outputs            40%         500 ps       444.4 ps
 Queue outputs                                50%         625 ps       555.5 ps
 Scan ports of chains 0 to 14                 50%         625 ps       555.5 ps
-AHB-Lite ports, ``hresetn``, chain 15        fixed       1,000 ps     1,000 ps
+Scan ports of chain 15 (``hclk``)            50%         1,250 ps     1,250 ps
+AHB-Lite ports, ``hresetn``                  fixed       1,000 ps     1,000 ps
 Crossings between ``clk`` and ``hclk``       one period  1,250 ps     1,111 ps
 ============================================ =========== ============ ============
 
 At SS the 1,111 ps period loses 40 ps to uncertainty, about 5% of each path to the OCV derate and about 60 ps to clock-to-output and setup, which leaves about 960 ps of logic and wire per stage, against about 1,080 ps in the base. The grade takes no late change, so its repair keeps no reserve in A and S (``RESERVE_A_PS`` and ``RESERVE_S_PS`` are 0, and the repair stage ends after its first round).
 
 Synthesis with the grade's period gives the base's netlist exactly. ABC's own estimate of the worst path at SS, with no wires and no placement buffers, is 917 ps, below 1,111 ps, so ABC has nothing to map for. The grade therefore starts from the base's netlist, and the repair after the clock tree and after routing, which may use SLVT cells up to the 28% share, makes up the difference.
+
+Timed at 1.111 ns, the base's own final database misses by 120.0 ps in the scoreboard's head select, with 187 failing endpoints (run grade0), while A and S keep most of the late-change reserve. The grade's first build from synthesis closed at the first attempt (run grade1). Timing-driven placement against the grade's constraints and the tree's repair left the head select at +33.8 ps and the worst path at +21.8 ps at SS after routing and repair, with 0.5% SLVT cells, and no RTL change or useful skew was needed.
