@@ -63,3 +63,28 @@ hclk    83.2 ps, skew 4.1     61.6 ps, skew 3.8     50.1 ps, skew 3.7
 ======= ===================== ===================== =====================
 
 No useful skew was used.
+
+The final database is pictured in ``runs/grade1.png``, written by the final stage and scaled down. Its layout is the base's, with the same banks, pins and channels.
+
+Sign-off
+--------
+
+``signoff run signoff/vds_900.toml --record`` gave SIGNOFF OPEN: 21 checks passed, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in ``signoff/pending``. Every run of the locked testbench stops at its first counter read::
+
+    fail run/test=workload: BENCH FAIL, after: ERROR at 926.620 ns, clk cycle 833: AHB read of 048: 3 wait states,
+    106 cycles after a counter read, expected 4 to 4
+
+The bench expects 4 wait states for a lone counter read (``READ_WAITS``), which the interface note gives for the nominal clocks. At 1.111 ns the core side of the handshake is shorter, so a read can end after 3. The bench is locked, so the fault is listed and not mended. As a probe, the same sign-off ran on a scratch copy of the project whose bench lowers that bound to 3 at clocks under 1.2 ns, with nothing else changed: all twelve runs passed, with 4.0 ops a cycle, and the workload gave 121.8 mW at TT (1.6 mW of leakage) and a static drop of 1.48%. Those figures are not sign-off results.
+
+============================ =========================== ===========================
+Sign-off figure              ``vds`` (run route5)        ``vds_900`` (grade1)
+============================ =========================== ===========================
+Setup ``func`` SS / TT / FF  +19.0 / +253.9 / +360.8 ps  +21.8 / +223.2 / +306.5 ps
+Setup ``shift`` SS / TT / FF +708.7 / +881.3 / +972.6 ps +487.0 / +677.0 / +779.4 ps
+Hold FF / TT / SS            +3.8 / +10.0 / +19.1 ps     +4.1 / +8.3 / +17.6 ps
+Utilisation                  45.9%                       46.1%
+SLVT share                   2.3%                        0.5%
+Power, leakage at TT         112.5, 1.6 mW               probe: 121.8, 1.6 mW
+Static IR drop               1.38%                       probe: 1.48%
+DRC, judged markers          0                           0
+============================ =========================== ===========================

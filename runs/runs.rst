@@ -21,6 +21,8 @@ route5 see note  sign-off     +19.0      0          +3.8       0          0     
 eco_a2 see note  sign-off     +18.5      0          +4.7       0          0         6,640     eco_a2.rst (ECO (a) on route5's database)
 eco_b2 b4f4ded   sign-off     +13.1      0          +5.0       0          0         6,656     eco_b2.rst (ECO (b) on route5's database, one electrical item open)
 eco_b3 b90d385   sign-off     +9.9       0          +5.1       0          0         6,656     eco_b2.rst (ECO (b) with a buffer on ahb_hwdata[2])
+grade0 see note  timing only  -120.0     -14,409    +3.8       n/a        n/a       n/a       grade0.rst (route5's final database at 1.111 ns)
+grade1 see note  sign-off     +21.8      0          +4.1       0          0         6,662     grade1.rst (900 MHz grade from synthesis)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -30,6 +32,8 @@ route2 ran by hand with the scripts of eaea356 on route1's placed database.
 route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repair stage. route4 ran the flow of 9ab780e to the route stage, and the repair and final stages of the commit that records it.
 
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
+
+grade0 and grade1 ran at 1.111 ns, with setup on the grade's ``clk``. grade0 timed run route5's final database, rebuilt by ``make final``, with the grade's constraints and the worst-path script of the commit that records it. grade1 ran the flow of that commit in ``build/vds_900``.
 
 Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs route5, eco_a2 and eco_b3, which that commit's flow rebuilds.
 

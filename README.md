@@ -8,6 +8,8 @@ The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), wit
 
 The block is delivered in three revisions with the same ports and pins: the base `vds`, and two late changes made as ECOs on its routed database, `vds_eco_a` (a non-split op leaves a queue's last two entries to a split op behind it) and `vds_eco_b` (CONTROL bit 2 steers non-split ops to the queue with more free entries). Each ECO starts from the frozen base alone, so either can be taken without the other, and no revision holds both (`doc/interface.rst`, "Revisions").
 
+A fourth deliverable, the 900 MHz grade `vds_900`, is the base closed with `clk` at 1.111 ns: the same RTL, ports, pins, macros and outline, built by the same flow from synthesis with the grade's constraints (`doc/plan.rst`, "900 MHz grade"; `doc/integration.rst`). It meets every timing, layout and clock target, and is not signed off, because the locked testbench fails at its clock (below).
+
 Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS, recorded with `--record`, `signoff run --release` passes at every level, and `make signoff` from a clean checkout rebuilt all three revisions and gave SIGNOFF PASS at every level with the project's own checks passing. The figures below come from the runs named, on the databases that the committed flow builds.
 
 | Revision | Sign-off | `--release` | Record |
@@ -15,6 +17,7 @@ Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS
 | `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`, run route5) | **SIGNOFF PASS**, 29 passed with the record compared (at commit b90d385) | `runs/route5.rst`, `runs/freeze.rst` |
 | `vds_eco_a` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_a2) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_a2.rst` |
 | `vds_eco_b` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_b3) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_b2.rst` |
+| `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade1) | not run | `runs/grade1.rst`, `runs/grade0.rst` |
 
 ## Targets and results of the base
 
@@ -71,6 +74,33 @@ Each revision is signed off with the same locked limits as the base (`signoff/vd
 
 Figures are from `signoff run signoff/vds_eco_X.toml --record` on each run, recorded in `runs/signoff.csv`, except clock insertion and skew (`make clocks`), the SLVT share (final stage) and the slack before repair (`make worst-paths`). The revisions have the typical-only bank model of the base, so their bank figures are estimates as well. ECO (b) costs more than the reserve in A and S, so it routes with negative slack, and its own repair stage closes it in two rounds.
 
+## Targets and results of the 900 MHz grade
+
+Figures come from run grade1 (`runs/grade1.rst`): `make grade` from synthesis in `build/vds_900`, and `signoff run signoff/vds_900.toml --record` on its final database, recorded in `runs/signoff.csv`. The verdict is **SIGNOFF OPEN**: 21 checks pass, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in `signoff/pending`. The locked testbench expects exactly 4 wait states for a lone counter read, which holds at the nominal clocks only. With `clk` at 1.111 ns some reads end after 3 (`doc/interface.rst`, "Counter reads"), so every run of the bench fails at its first such read, and every check that needs a passing run fails with it. The bench is locked, so the fault is listed and not mended. The figures marked "probe" come from a sign-off run on a copy of the project whose bench accepts 3 wait states at this clock, with nothing else changed; they are not sign-off results.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +21.8 ps, TNS 0 (sign-off) | grade1 |
+| Setup, `func` at TT and FF | 0 ps | +223.2 ps at TT, +306.5 ps at FF | grade1 |
+| Setup, `shift` at SS, TT and FF | 0 ps | +487.0, +677.0 and +779.4 ps | grade1 |
+| Hold, `func` and `shift`, every corner | 0 ps | +4.1 ps at FF, +8.3 ps at TT, +17.6 ps at SS, TNS 0 | grade1 |
+| Port budgets (44.8%, 40% and 50% of the period, AHB 1,000 ps), uncertainty, derates, exceptions | as specified | pass | grade1 sign-off; `signoff --early` on the synthesized netlist in CI |
+| Clock insertion, every sink | at most 350 ps | `clk` 277.5 ps at SS, 211.3 at TT, 175.0 at FF; `hclk` 83.2, 61.6 and 50.1 ps (`make clocks`) | grade1 |
+| Clock skew, every sink | at most 80 ps | `clk` 47.4 ps at SS, 41.1 at TT, 38.5 at FF; `hclk` 4.1, 3.8 and 3.7 ps (`make clocks`) | grade1 |
+| Slew, capacitance, fanout | kit and SDC limits | pass | grade1 sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | grade1 sign-off |
+| LVS, equivalence, crossings | pass | pass | grade1 sign-off |
+| SLVT share of cells | at most 28% | 0.5% | grade1 final stage |
+| Utilisation of the final database | 46% | 46.1% | grade1 sign-off |
+| Outline, pins, pin order | the base's | the base's die and core; pin table equal to the base's (`make views`) | grade1 |
+| Throughput, one op in four split | 4.0 ops a cycle | open (locked bench); probe: 4.00 | grade1 |
+| Static IR drop per rail, 3 mW a macro | at most 2% | open (locked bench); probe: 1.48% | grade1 |
+| Power on the workload, TT | reported | open (locked bench); probe: 121.8 mW, leakage 1.6 mW (base 112.5 and 1.6) | grade1 |
+| Testbench, coverage, mutants, gate simulation at 1.111 ns | pass | open (locked bench); probe: all 12 runs pass | grade1 |
+| Scan shift through all 16 chains, four-state reset on the final netlist | pass | pass (`make grade-checks`) | grade1 |
+
+The grade closed at the first attempt, without an RTL change or useful skew. Timed at 1.111 ns, the base's own final database misses by 120.0 ps in the scoreboard's head select (187 endpoints, TNS -14.4 ns, run grade0, `runs/grade0.rst`). Built from synthesis with the grade's constraints, the head select ends at +33.8 ps, and the worst path at +21.8 ps.
+
 ## What is closed and what is open
 
 Closed:
@@ -83,8 +113,12 @@ Closed:
 - The project's own checks on all three revisions: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
 - `make signoff` from a clean checkout. The run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list and record of 4615093 were pulled into it before its ECO stages, so its flow, scripts, constraints, RTL, pending list and record were those of 02e3f93 (the commits after b4f4ded change only those files, documents and run records). It rebuilt route4's routing, route5's repair and the routing and repair of eco_a2 and eco_b3 exactly (the same parasitics and repair summaries), passed every own check and gave SIGNOFF PASS for `vds` (29 passed), `vds_eco_a` (30) and `vds_eco_b` (30). It took 16,851 s (4.7 hours) of its own: 956 s to the clock trees, then 15,895 s from routing to the last sign-off, not counting 3,272 s for which it was held while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together. Other runs shared the machine throughout. `make views-all` then built the views of all three revisions in that checkout in 790 s, with pin tables equal to each other and to the working build's.
 - Both late changes, signed off on run route5's database with 0.20% (ECO (a)) and 0.56% (ECO (b)) of the base's instances disturbed, and the views of all three revisions, with the same pin table (`make views-all`).
+- The 900 MHz grade's timing in both modes at every corner, its clocks, layout, DRC, LVS, equivalence and crossings, and the project's own checks on its final database (run grade1, `make grade-checks`), with its views and a pin table equal to the base's (`make views BUILD=build/vds_900`).
+- The base rebuilt in this build from synthesis by `make final`, which reproduced run route5's repair summary and figures exactly. `signoff run signoff/vds.toml` on it gave **SIGNOFF PASS**, 29 passed, with the record compared (21 of 21), under the sign-off configuration whose modes now sit in `signoff/vds.modes.toml`.
 
 Open:
+- Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of 4 wait states for a lone counter read holds only at the nominal clocks and fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off.
+- Release 1.1 is not declared. It still needs `signoff run --release` at every level, which the grade cannot pass while its bench rows are open, and one `make signoff` of all four levels from a clean checkout, which has not been run. On this machine the base alone took 4 h 49 min to its verdict in the clean run of 02e3f93, so the four levels need more than one 8-hour session (above, "Use", on resuming a stopped run).
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
@@ -101,7 +135,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a`, `_b` or `build/vds_900`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
 | `make views-all` | the views of all four, with their pin tables compared |
 | `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
-| `make grade` | the 900 MHz grade into `build/vds_900/`: the base's RTL and flow with `flow/settings_900.mk` and the grade's constraints |
+| `make grade`, `make grade-checks` | the 900 MHz grade into `build/vds_900/`: the base's RTL and flow with `flow/settings_900.mk` and the grade's constraints; then the own checks on its final database |
 | `make grade-evidence` | the base's final database and parasitics timed with the grade's constraints, into `build/vds_900/evidence/` |
 | `make signoff` | every stage to GDS of all four levels, the project's own checks and the whole sign-off run of each, in the order `vds`, `vds_eco_a`, `vds_eco_b`, `vds_900` (hours, outside CI) |
 | `make signoff-base`, `make signoff-eco-a`, `make signoff-eco-b`, `make signoff-grade` | one level of `make signoff`, with the stages it needs |
