@@ -28,7 +28,7 @@ SLVT share                       2.3%                 0.5%
 
 The placed grade misses by 72.8 ps in the S chain into the location table (``u_steer.previous_location[6]`` to ``g_entry[67].held[1]``, 21 levels). The tree's repair met that with 0.3% SLVT cells and three more cells than the base's repair. The route stage took 3,820 s with a 21.9 GB peak, of which about 16 minutes were a hold while the base's routing ran, and the repair stage 4,737 s with a 22.7 GB peak, of which about 50 minutes were a hold while the base's repair ran (two such stages never ran together).
 
-The repair stage's routing stopped once with ``[ERROR DRT-1231] Pin u_bank_map.queue0_wr_row\[13\]_reg/SE does not have access point``, a flop beside a new hold buffer. The handler in ``flow/reroute.tcl`` that clears such a cell's nets and routes again could not find the cell, because the router escapes the brackets and the database does not. It now tries both names, and the second attempt routed with 0 violations.
+The repair stage's routing stopped once with ``[ERROR DRT-1231] Pin u_bank_map.queue0_wr_row\[13\]_reg/SE does not have access point``, a flop beside a new hold buffer. The handler in ``flow/reroute.tcl`` that clears such a cell's nets and routes again could not find the cell, because the router escapes the brackets and the database does not. It now tries both names, and the second attempt routed with 0 violations. The base's repair in this build ran before this fix and never reached the handler (its log has no such stop), so its database was kept for the ECO stages rather than rebuilt for the changed script.
 
 Worst paths of the final database
 ---------------------------------
