@@ -118,7 +118,7 @@ Closed:
 
 Open:
 - Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of 4 wait states for a lone counter read holds only at the nominal clocks and fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off.
-- Release 1.1 is not declared. It still needs `signoff run --release` at every level, which the grade cannot pass while its bench rows are open, and one `make signoff` of all four levels from a clean checkout, which has not been run. In this build the base's stages took 7,638 s of their own on eight threads and the grade's 5,574 s (not counting the time each was held so that two 22 GB stages never ran together), and a level's sign-off run takes 11 to 20 minutes. With the 16,851 s that the last clean run needed for the base and both ECOs, the four levels come to about 6.6 hours on an otherwise idle machine, close to one 8-hour session, so the run may have to be resumed ("Use", below).
+- Release 1.1 is not declared. It still needs `signoff run --release` at every level, which the grade cannot pass while its bench rows are open, and one `make signoff` of all four levels from a clean checkout, which has not been run. In this build the base's stages took 7,638 s of their own on eight threads and the grade's 5,574 s (not counting the time each was held so that two 22 GB stages never ran together), and a level's sign-off run takes 11 to 20 minutes. With the 16,851 s that the last clean run needed for the base and both ECOs, the four levels come to about 6.6 hours on an otherwise idle machine, so a job limit of eight hours leaves little room and the run may have to be resumed ("Use", below).
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
@@ -143,7 +143,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make worst-paths`, `make freeze-trial` | the worst paths of a final database, and the threshold and sizing bounds on stages A and S |
 | `make model` | the two Murphi protocol models (outside CI) |
 
-Stages rerun when the content of their inputs or settings changes. A `make signoff` that stops, at the end of a session or on a lost machine, resumes when it is started again in the same checkout and build folder: every stage whose inputs are unchanged and whose run ended is kept, and a stage that was stopped before its end runs again. The levels' sign-off runs are not kept and run again, so a run that is left with only the last level to do can be finished with that level's target alone (`make signoff-eco-b` or `make signoff-grade`). A level's routing and repair stages each peak at about 22 GB on eight threads, so two levels must not be built at the same time on a 47 GB machine. The thread count is fixed in `flow/settings.mk`, because placement repeats exactly only at the same count. `build/` may be a link to a cache folder.
+Stages rerun when the content of their inputs or settings changes. A `make signoff` that stops, at a job's time limit or on a lost machine, resumes when it is started again in the same checkout and build folder: every stage whose inputs are unchanged and whose run ended is kept, and a stage that was stopped before its end runs again. The levels' sign-off runs are not kept and run again, so a run that is left with only the last level to do can be finished with that level's target alone (`make signoff-eco-b` or `make signoff-grade`). A level's routing and repair stages each peak at about 22 GB on eight threads, so two levels must not be built at the same time on a 47 GB machine. The thread count is fixed in `flow/settings.mk`, because placement repeats exactly only at the same count. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
