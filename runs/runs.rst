@@ -23,6 +23,7 @@ eco_b2 b4f4ded   sign-off     +13.1      0          +5.0       0          0     
 eco_b3 b90d385   sign-off     +9.9       0          +5.1       0          0         6,656     eco_b2.rst (ECO (b) with a buffer on ahb_hwdata[2])
 grade0 see note  timing only  -120.0     -14,409    +3.8       n/a        n/a       n/a       grade0.rst (route5's final database at 1.111 ns)
 grade1 see note  sign-off     +21.8      0          +4.1       0          0         6,662     grade1.rst (900 MHz grade from synthesis)
+clean1 1008b51   sign-off     +9.9       0          +5.1       0          0         6,656     clean1.rst (make signoff from a clean checkout, base and ECOs)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -38,3 +39,5 @@ grade0 and grade1 ran at 1.111 ns, with setup on the grade's ``clk``. grade0 tim
 Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs route5, eco_a2 and eco_b3, which that commit's flow rebuilds.
 
 route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 ran the ECO stages of that commit on route5's final database, and eco_b2 and eco_b3 ran those of the commits named on the same database.
+
+clean1 ran ``make signoff`` in a clean clone of its commit; its figures are ECO (b)'s, the last level it signed off. It stopped in the grade's routing stage.
