@@ -1,7 +1,7 @@
 clean1: make signoff from a clean checkout of commit 1008b51
 =============================================================
 
-A clean clone of commit 1008b51, with ``build/`` linked to an empty cache folder, ran ``make signoff`` (eight threads) from 08:06:52 UTC. The machine was otherwise idle, except that two ``signoff run --release`` runs of the earlier build (``vds_eco_a``, ``vds_900``, four threads each) ran beside the base's placement and routing for about 50 minutes.
+A clean clone of commit 1008b51, with ``build/`` linked to an empty cache folder, ran ``make signoff`` (eight threads) from 08:06:52 UTC. The machine was otherwise idle, except that two ``signoff run --release`` runs of the earlier build (``vds_eco_a``, ``vds_900``, four threads each) ran beside the base's placement and routing for about 50 minutes. The run was stopped once in the grade's routing and restarted in the same checkout with ``make signoff-grade`` (below).
 
 ========== ============================ ======================= =================================================
 Level      Verdict (``signoff run``)    Time to the verdict     Rebuilt
@@ -12,7 +12,8 @@ vds_eco_a  SIGNOFF PASS, 30 passed,     3,862 s more            routing and repa
            record 22 of 22                                      run eco_a2's
 vds_eco_b  SIGNOFF PASS, 30 passed,     5,140 s more            routing SPEF equal to eco_b3's; repair summary
            record 22 of 22                                      equal to eco_b3's (+9.9 ps func at SS)
-vds_900    not reached                  stopped in routing      synthesis to clock tree ended (802 s of stages)
+vds_900    SIGNOFF OPEN, 22 passed,     5,854 s after the       routing and repair SPEFs, final netlist equal to
+           open on the locked bench     restart (see below)     run grade1's
 ========== ============================ ======================= =================================================
 
 The three revisions of release 1.0 took 17,732 s (4.9 hours) to ECO (b)'s verdict. Stage times (s, wall)::
@@ -20,11 +21,32 @@ The three revisions of release 1.0 took 17,732 s (4.9 hours) to ECO (b)'s verdic
     vds        synth 69, floorplan 4, pdn 38, place 549, cts 243, route 2,832, repair 3,860, final 31
     vds_eco_a  synth 80 + 77 + 63, cones 56, route 1,173, repair 1,208, final 39
     vds_eco_b  synth 71 + 74 + 66, cones 202, route 1,538, repair 2,254, final 29
-    vds_900    synth 56, floorplan 4, pdn 34, place 485, cts 224; route stopped after about 37 minutes
+    vds_900    synth 56, floorplan 4, pdn 34, place 485, cts 224; route 2,951, repair 1,789, final 34
 
 The rest of each level's time is its own checks (about 5 minutes) and its sign-off run (10 to 15 minutes).
 
-The run was stopped in the grade's routing stage, so the four-level time is not measured. With the grade's stages at 5,574 s in the working build (run grade1) and its sign-off run at about 19 minutes, the four levels come to about 7.2 hours. A ``make signoff`` started again in the same checkout keeps the grade's finished stages and resumes at its routing.
+The grade's stop and restart
+----------------------------
+
+The first invocation was stopped at 13:52 UTC, 36 minutes into the grade's routing stage, so that its results could land within the session. It had then run 18,544 s of work that was kept: the three revisions and the grade's stages from synthesis to the clock tree, up to the start of the grade's routing at 13:15:56. ``make signoff-grade`` was then started in the same checkout and build folder at 14:11:07 (no other change). It kept the grade's synthesis, floorplan, power grid, placement and clock tree, reported that routing had stopped before its end, and ran routing, repair, final, the grade's own checks and its sign-off run. It ended at 15:48:41 after 5,854 s, with exit code 0.
+
+``make signoff`` of all four levels thus took 18,544 s + 5,854 s = 24,398 s (6.8 hours) of finished work, not counting the 36 minutes of routing that were stopped and run again, nor the 19 minutes between the two invocations. The time to the grade's verdict after the restart splits as routing 2,951 s (22.5 GB peak), repair 1,789 s (23.1 GB peak), final 34 s, own checks 387 s and the sign-off run 691 s. Beside the restarted run, ``signoff run signoff/vds_eco_b.toml --release -j 4`` ran on this checkout's ECO (b) database for 1,077 s during the grade's routing.
+
+The grade rebuilt exactly. Its routing and repair SPEFs (apart from the date line) and its final netlist equal those of run grade1 in the working build, and its repair summary is grade1's line for line::
+
+    repaired       func                 21.8          0.0        4.1          0.0
+    repaired       shift               487.0          0.0        5.0          0.0
+                              A ps at SS   S ps at SS
+    repaired       A and S              50.2         32.4
+
+The repair's routing stopped once at ``u_bank_map.queue0_wr_row[13]_reg/SE``, as in grade1, and the second attempt routed with 0 violations.
+
+Verdicts of the grade and of ``--release`` in this checkout
+-----------------------------------------------------------
+
+``signoff run signoff/vds_900.toml`` gave SIGNOFF OPEN: 22 passed (record 14 of 14), and bench, coverage, mutants, gatesim, power, ir and goals open on the rows ``vds_900:*`` of ``signoff/pending``. These are the locked bench's wait-state fault of run grade1; every run fails at its first counter read. Its figures: setup +21.79 ps, hold +4.05 ps, 43,986 synthesized cells, 6,662 um2 of cells.
+
+``signoff run signoff/vds_eco_b.toml --release -j 4`` on the ECO (b) database of this run gave SIGNOFF PASS, 30 passed, in 1,077 s (setup +9.86 ps, hold +5.05 ps, 112.62 mW, 0.565% disturbed).
 
 ECO (b)'s repair summary in this run::
 

@@ -24,6 +24,7 @@ eco_b3 b90d385   sign-off     +9.9       0          +5.1       0          0     
 grade0 see note  timing only  -120.0     -14,409    +3.8       n/a        n/a       n/a       grade0.rst (route5's final database at 1.111 ns)
 grade1 see note  sign-off     +21.8      0          +4.1       0          0         6,662     grade1.rst (900 MHz grade from synthesis)
 clean1 1008b51   sign-off     +9.9       0          +5.1       0          0         6,656     clean1.rst (make signoff from a clean checkout, base and ECOs)
+clean1 1008b51   sign-off     +21.8      0          +4.1       0          0         6,662     clean1.rst (the same run, restarted: the grade)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -40,4 +41,4 @@ Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs rou
 
 route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 ran the ECO stages of that commit on route5's final database, and eco_b2 and eco_b3 ran those of the commits named on the same database.
 
-clean1 ran ``make signoff`` in a clean clone of its commit; its figures are ECO (b)'s, the last level it signed off. It stopped in the grade's routing stage.
+clean1 ran ``make signoff`` in a clean clone of its commit. It was stopped in the grade's routing stage and finished with ``make signoff-grade`` in the same checkout. Its first row gives ECO (b)'s figures, at 1.25 ns, and its second the grade's, at 1.111 ns.

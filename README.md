@@ -17,7 +17,7 @@ Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS
 | `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`, run route5) | **SIGNOFF PASS**, 29 passed with the record compared (at commit b90d385) | `runs/route5.rst`, `runs/freeze.rst` |
 | `vds_eco_a` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_a2) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_a2.rst` |
 | `vds_eco_b` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_b3) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_b2.rst` |
-| `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade1) | not run | `runs/grade1.rst`, `runs/grade0.rst` |
+| `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade1); 22 passed, the same 7 open, on the clean rebuild (run clean1) | SIGNOFF FAIL, 22 passed, the same 7 failed (working build, commit 1008b51's flow) | `runs/grade1.rst`, `runs/grade0.rst`, `runs/clean1.rst` |
 
 ## Targets and results of the base
 
@@ -112,14 +112,14 @@ Closed:
 - The whole flow to GDS, the ECO stages of both revisions (`make eco-a`, `make eco-b`), and the hand-off views (`make views`, `make views-all`).
 - The project's own checks on all three revisions: floorplan and scan, scan shift, four-state reset on RTL and netlists, clock insertion and skew, worst paths.
 - `make signoff` from a clean checkout. The run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list and record of 4615093 were pulled into it before its ECO stages, so its flow, scripts, constraints, RTL, pending list and record were those of 02e3f93 (the commits after b4f4ded change only those files, documents and run records). It rebuilt route4's routing, route5's repair and the routing and repair of eco_a2 and eco_b3 exactly (the same parasitics and repair summaries), passed every own check and gave SIGNOFF PASS for `vds` (29 passed), `vds_eco_a` (30) and `vds_eco_b` (30). It took 16,851 s (4.7 hours) of its own: 956 s to the clock trees, then 15,895 s from routing to the last sign-off, not counting 3,272 s for which it was held while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together. Other runs shared the machine throughout. `make views-all` then built the views of all three revisions in that checkout in 790 s, with pin tables equal to each other and to the working build's.
-- `make signoff` from a clean checkout of commit 1008b51 (run clean1, `runs/clean1.rst`) rebuilt the base and both ECO revisions exactly (the same routing and repair parasitics and final netlists as runs route5 and eco_a2, and eco_b3's routing and repair summary) and gave **SIGNOFF PASS** for `vds` (29 passed, record 21 of 21), `vds_eco_a` (30, 22 of 22) and `vds_eco_b` (30, 22 of 22). It took 8,730 s to the base's verdict, 3,862 s more to ECO (a)'s and 5,140 s more to ECO (b)'s: 17,732 s (4.9 hours) for the three revisions of release 1.0. It was stopped in the grade's routing stage, so it did not judge the grade.
+- `make signoff` of all four levels from a clean checkout of commit 1008b51 (run clean1, `runs/clean1.rst`). It rebuilt the base and both ECO revisions exactly (the same routing and repair parasitics and final netlists as runs route5 and eco_a2, and eco_b3's routing and repair summary) and gave **SIGNOFF PASS** for `vds` (29 passed, record 21 of 21), `vds_eco_a` (30, 22 of 22) and `vds_eco_b` (30, 22 of 22): 8,730 s to the base's verdict, 3,862 s more to ECO (a)'s and 5,140 s more to ECO (b)'s, 17,732 s (4.9 hours) for the three revisions of release 1.0. It was stopped once, 36 minutes into the grade's routing, and `make signoff-grade` in the same checkout resumed it there. The grade then rebuilt run grade1 exactly (the same routing and repair parasitics and final netlist) and gave SIGNOFF OPEN, 22 passed, record 14 of 14, open only on the locked bench's rows, in 5,854 s. The four levels took 24,398 s (6.8 hours) of finished work, not counting the stopped 36 minutes of routing. `signoff run signoff/vds_eco_b.toml --release` on that checkout's ECO (b) gave **SIGNOFF PASS**, 30 passed.
 - Both late changes, signed off on run route5's database with 0.20% (ECO (a)) and 0.56% (ECO (b)) of the base's instances disturbed, and the views of all three revisions, with the same pin table (`make views-all`).
 - The 900 MHz grade's timing in both modes at every corner, its clocks, layout, DRC, LVS, equivalence and crossings, and the project's own checks on its final database (run grade1, `make grade-checks`), with its views and a pin table equal to the base's (`make views BUILD=build/vds_900`).
 - The base rebuilt in this build from synthesis by `make final`, which reproduced run route5's repair summary and figures exactly. `signoff run signoff/vds.toml` on it gave **SIGNOFF PASS**, 29 passed, with the record compared (21 of 21), and `--release` gave **SIGNOFF PASS** too, under the sign-off configuration whose modes now sit in `signoff/vds.modes.toml` (commit 0dd6964). `make signoff-eco-a` then rebuilt ECO (a) on it with run eco_a2's patch and repair summaries (+18.2 ps routed, 3 cells added and 80 nets routed again in repair, +18.5 ps), passed its own checks and gave **SIGNOFF PASS**, 30 passed, record 22 of 22. `signoff run signoff/vds_eco_a.toml --release` on it gave **SIGNOFF PASS**, 30 passed.
 
 Open:
 - Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of 4 wait states for a lone counter read holds only at the nominal clocks and fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off.
-- Release 1.1 is not declared. `signoff run --release` passes for `vds` and `vds_eco_a` in the working build and `signoff run` (run clean1) for `vds_eco_b`; for `vds_900` it gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, since `--release` does not accept the grade's pending rows. `make signoff` of all four levels has not ended in one run: run clean1 gave the first three levels' verdicts in 4.9 hours and was stopped in the grade's routing. With the grade's 5,574 s of stages (run grade1) and its sign-off run, the four levels come to about 7.2 hours, so the run is resumed ("Use", below); the four-level time is not measured.
+- Release 1.1 is not declared. `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
 - Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
@@ -138,7 +138,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
 | `make grade`, `make grade-checks` | the 900 MHz grade into `build/vds_900/`: the base's RTL and flow with `flow/settings_900.mk` and the grade's constraints; then the own checks on its final database |
 | `make grade-evidence` | the base's final database and parasitics timed with the grade's constraints, into `build/vds_900/evidence/` |
-| `make signoff` | every stage to GDS of all four levels, the project's own checks and the whole sign-off run of each, in the order `vds`, `vds_eco_a`, `vds_eco_b`, `vds_900` (hours, outside CI) |
+| `make signoff` | every stage to GDS of all four levels, the project's own checks and the whole sign-off run of each, in the order `vds`, `vds_eco_a`, `vds_eco_b`, `vds_900` (24,398 s, 6.8 hours, of finished stages and checks on eight threads in run clean1; outside CI) |
 | `make signoff-base`, `make signoff-eco-a`, `make signoff-eco-b`, `make signoff-grade` | one level of `make signoff`, with the stages it needs |
 | `make bench` | the testbench runs under sign-off |
 | `make worst-paths`, `make freeze-trial` | the worst paths of a final database, and the threshold and sizing bounds on stages A and S |
