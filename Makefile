@@ -37,7 +37,7 @@ export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CLOCK_INSERTION_LIMIT_P
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route repair final clocks ci-flow model bench clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route repair final clocks ci-flow model bench bench-periods clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -161,6 +161,11 @@ endif
 
 bench:
 	signoff run signoff/vds.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+# The testbench's twelve runs at every clk period from 1.111 to 1.250 ns in 1 ps steps (a measurement,
+# not part of sign-off; runs/bench_periods.rst)
+bench-periods:
+	scripts/bench_periods.sh 1111 1250 1 build/bench_periods
 
 clean-flow:
 	rm -rf $(BUILD)
