@@ -41,6 +41,11 @@ The grade rebuilt exactly. Its routing and repair SPEFs (apart from the date lin
 
 The repair's routing stopped once at ``u_bank_map.queue0_wr_row[13]_reg/SE``, as in grade1, and the second attempt routed with 0 violations.
 
+The grade's views
+-----------------
+
+``make views BUILD=build/vds_900`` then ran in that checkout in 321 s (each corner's timing view in a session of its own). Against the working build's views of run grade1: the pin table, LEF, netlist and the Liberty models at SS, TT and FF are equal byte for byte, and the SPEF apart from its date line. The two SDC files hold the same lines, with two derate lines of the 64x64 macro in another order. The GDS files are the same size and differ in 936 bytes, and KLayout's ``LayoutDiff`` finds the two layouts equal (157 cells each). The pin table is also equal to the base's (``build/vds/views/vds_pins.txt`` of the working build).
+
 Verdicts of the grade and of ``--release`` in this checkout
 -----------------------------------------------------------
 
