@@ -130,7 +130,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base on its placed database and of the 900 MHz grade on its synthesized netlist, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 944 s (15.7 minutes) at commit 67d6f5f, beside an ECO repair stage on eight threads. The grade's synthesis and early sign-off took 2 min 15 s when run alone, and run beside the other checks |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base on its placed database and of the 900 MHz grade on its synthesized netlist, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 935 s (15.6 minutes) at commit feae901 on an otherwise idle machine. The grade's synthesis and early sign-off took 2 min 15 s when run alone, and run beside the other checks |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, fill and the GDS |
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a`, `_b` or `build/vds_900`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
