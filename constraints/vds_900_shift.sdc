@@ -9,8 +9,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # TEST CONTROL
-# scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# Shift is held on at the scan flops only. The clock gates' SE pins stay free, because OpenSTA passes no
+# clock edge through a gate whose SE is held at 1, and the registers behind the gates would be left unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 # reset pipeline bypassed
 set_case_analysis 1 [get_ports test_mode]
 

@@ -122,7 +122,7 @@ The crossings are these:
 Scan
 ----
 
-Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, and no chain mixes clocks or ends on a synchronizer's first stage. They are stitched by location after global placement by our own odb script, since ``scan_replace`` does not work on ASAP7. ``scan_en`` drives every clock gate's test enable. Shift-mode hold and the ``scan_en`` and ``test_mode`` nets are repaired with both pins left free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and ``repair_design`` leaves a net that case analysis holds constant unbuffered.
+Full mux-D scan with ``SDFHx*`` cells, every flop included. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``, and no chain mixes clocks or ends on a synchronizer's first stage. They are stitched by location after global placement by our own odb script, since ``scan_replace`` does not work on ASAP7. ``scan_en`` drives every clock gate's test enable. The shift constraints hold ``scan_en`` at 1 at the scan flops' SE pins only and leave the clock gates' SE free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the registers behind the gates get their shift setup and hold checks like every other flop. Shift-mode hold and the ``scan_en`` and ``test_mode`` nets are repaired with both pins free everywhere, because ``repair_design`` leaves a net that case analysis holds constant unbuffered.
 
 Size
 ----

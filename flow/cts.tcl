@@ -133,13 +133,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -
 set functional_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # REPAIR, SHIFT MODE
-# The shift constraints are read over the functional ones, which they fully restate. scan_en and test_mode
-# are then freed. Held at 0 in the functional mode, their nets were never buffered, and OpenSTA passes no
-# edge through a clock gate whose SE is held at 1, which would leave the registers behind the four gates
-# without a hold check.
+# scan_en and test_mode are freed after the shift constraints are read, because repair_design leaves a
+# net that case analysis holds constant unbuffered. Hold is then also repaired on the paths from both pins.
 set cells_before [llength [$block getInsts]]
-read_constraints $::env(SHIFT_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_shift_constraints
+free_test_controls
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -verbose
@@ -178,9 +176,9 @@ set summary [open $stage_dir/summary.rpt w]
 puts $summary [format "%-12s %10s %12s %10s %12s" mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 puts $summary [format "%-12s %10s %12s %10s %12s" "" "ps at SS" "ps at SS" "ps at FF" "ps at FF"]
 slack_summary func
-read_constraints $::env(SHIFT_SDC)
+read_shift_constraints
 slack_summary shift
-unset_case_analysis [get_ports {scan_en test_mode}]
+free_test_controls
 slack_summary shift_free
 read_constraints $::env(SDC_FILES)
 puts $summary "shift_free also times the paths from scan_en and test_mode, so only its hold figures apply"

@@ -47,8 +47,8 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
-    read_constraints $::env(SHIFT_SDC)
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    read_shift_constraints
+    free_test_controls
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
     read_constraints $::env(SDC_FILES)
     puts $summary [format "cells added        %6d" [expr {[llength [$block getInsts]] - $cells_before}]]

@@ -45,8 +45,8 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTED_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
-read_constraints $::env(SHIFT_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_shift_constraints
+free_test_controls
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
 read_constraints $::env(SDC_FILES)
 puts $summary [format "cells added        %6d" [expr {[llength [$block getInsts]] - $cells_before}]]
@@ -194,8 +194,8 @@ if {$::env(RESERVE_A_PS) > 0 || $::env(RESERVE_S_PS) > 0} {
         unset_clock_uncertainty -setup $pin
     }
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
-    read_constraints $::env(SHIFT_SDC)
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    read_shift_constraints
+    free_test_controls
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -max_buffer_percent 2 -verbose
     read_constraints $::env(SDC_FILES)
 

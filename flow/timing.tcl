@@ -52,6 +52,19 @@ proc read_constraints {files} {
     set_propagated_clock [all_clocks]
 }
 
+# The functional SDC holds scan_en at 0 at its port, and the shift SDC holds it at 1 at the scan flops
+# only, so the port's case is dropped before the shift SDC is read over the functional one.
+proc read_shift_constraints {} {
+    unset_case_analysis [get_ports scan_en]
+    read_constraints $::env(SHIFT_SDC)
+}
+
+# Shift hold is repaired with scan_en and test_mode free at the ports and at the scan flops
+proc free_test_controls {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
+
 # SLACK BY MODE
 # Setup at SS and hold at FF in both modes. Shift is timed as its SDC reads, and its hold once more with
 # scan_en and test_mode free, as it was repaired.
@@ -60,9 +73,9 @@ proc slack_summary {step parasitics} {
     set fast [sta::find_scene ff]
     foreach view {func shift shift_free} {
         if {$view eq "shift"} {
-            read_constraints $::env(SHIFT_SDC)
+            read_shift_constraints
         } elseif {$view eq "shift_free"} {
-            unset_case_analysis [get_ports {scan_en test_mode}]
+            free_test_controls
         }
         if {$parasitics ne ""} {
             estimate_parasitics $parasitics
