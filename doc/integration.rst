@@ -32,7 +32,8 @@ Scan ports, chains 0 to 14  625 ps                                  555.5 ps (50
 ``ren_ready``, ROB outputs  500 ps                                  444.4 ps (40%)
 Queue outputs               625 ps                                  555.5 ps (50%)
 Crossing bounds             1.25 ns                                 1.111 ns
-Counter read wait states    4 (up to 7 back to back)                3 or 4 (up to 7 back to back)
+Counter read wait states    4, or 3 in a narrow phase window        3 or 4 (up to 7 back to back)
+                            (up to 7 back to back)
 Netlist, GDS, SPEF, models  built from the base's flow              built by the same flow at 1.111 ns
 =========================== ======================================= =======================================
 

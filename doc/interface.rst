@@ -232,9 +232,9 @@ STATUS bit 0, CORE_RESET, is 1 while the core domain is in reset, as seen throug
 
 Each CONTROL bit reaches the core domain through its own synchronizer, two to three ``clk`` cycles after the write's data phase. The core treats the bits as static settings, so a change affects some cycles later than the write, and the bits are never combined across a crossing.
 
-**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) one cycle after it happens. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. A queue entry is counted in ``COUNT_Q0_WRITES`` or ``COUNT_Q1_WRITES`` one cycle after it enters the M register, one cycle before its bank write. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
+**Counters.** The counters are 32 bits wide, live in the core domain, count while ``COUNT_EN`` is 1 and wrap. An event adds its count (up to 4 in one cycle) two cycles after it happens. A report happens at the edge that loads it on ``rob_*``, and a stray at the edge at which the scoreboard judges it, two edges after the port samples it. ``COUNT_STALLS`` adds one in every cycle in which an op held for admission is not admitted. A queue entry is counted in ``COUNT_Q0_WRITES`` or ``COUNT_Q1_WRITES`` two cycles after it enters the M register, at its bank write. While ``COUNT_CLEAR`` is 1 every counter reads 0, and an event in the same cycle as the clear is lost. The counters are also cleared by a core reset, and are not touched by an AHB reset.
 
-**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. At the nominal clocks a counter read has 4 wait states. A read whose address phase comes in the last cycle of another counter read first waits for the old acknowledge to fall and has 7, and one fewer for each idle cycle between them, down to 4. In the 900 MHz grade (``clk`` at 1.111 ns, ``hclk`` at 2.5 ns) the core side of the handshake is shorter, so a counter read has 3 or 4 wait states, depending on the phase of the two clocks, and a read soon after another has at most as many as at the nominal clocks. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with ERROR.
+**Counter reads.** A counter read inserts wait states while the value is fetched from the core domain. The slave raises a request to the core, the core copies the counter into a snapshot register and raises an acknowledge, and the slave returns the snapshot and then waits until the acknowledge has fallen again before it raises another request. The value returned is the counter as it was at one core cycle between the address phase and the end of the read. At the nominal clocks a counter read has 4 wait states, or 3 when ``clk`` runs fast of twice ``hclk`` and the phase of the two clocks falls in a narrow window, so a master waits on ``ahb_hreadyout`` and does not count them. In the 900 MHz grade (``clk`` at 1.111 ns, ``hclk`` at 2.5 ns) the core side of the handshake is shorter, and a lone read has 3 or 4 wait states, depending on the phase of the two clocks. A read whose address phase comes in the last cycle of another counter read first waits for the old acknowledge to fall and has 7, one fewer for each ``hclk`` cycle between them, whatever the bus carries in it, down to a lone read's count, and up to two fewer when ``clk`` runs fast of twice ``hclk``, never fewer than 3. The wait states of a read that a core reset meets are not fixed. A counter read whose address phase comes while ``STATUS.CORE_RESET`` is 1, including the cycles after an AHB reset before the synchronizer has seen the core, ends with a two-cycle ERROR and no wait state.
 
 The snapshot register has no reset and loads only when the core sees a new request. A core reset during a read therefore never changes the data that the slave returns. A read that is waiting when the slave sees the core go into reset ends with ERROR, and a read that has already seen the acknowledge ends OKAY with the counter's value from before the reset.
 
@@ -295,7 +295,7 @@ vds_eco_a: reserve for split ops
 
 In the base, the ops of a group are admitted oldest first, and an op is admitted when it and every older op of its group still held fit in queue 0, queue 1 and the pair list. ``vds_eco_a`` adds one condition for a non-split op. Let ``n`` be the queue entries that the op and the older ops of its group still held need in the op's own queue, and ``f`` the free entries of that queue. If ``n + 2 > f``, that is, if the op would leave fewer than two free entries in its queue, the op is admitted only when no split op follows it among the ops of its group still held. Otherwise the rule of the base applies unchanged.
 
-The free count ``f`` is the one that the base's admission uses. For an op tried in the cycle that ends at edge ``a``, ``f`` is ``QUEUE_ENTRIES`` less the queue's entries admitted at earlier edges, plus those of them that were valid on ``c*_q_valid`` in a cycle that ended at edge ``a - 2`` or earlier. An entry is admitted three edges before its bank write.
+The free count ``f`` is the one that the base's admission uses. For an op tried in the cycle that ends at edge ``a``, ``f`` is ``QUEUE_ENTRIES`` less the queue's entries admitted at earlier edges, plus those of them that were valid on ``c*_q_valid`` in a cycle that ended at edge ``a - 2`` or earlier. An entry is admitted three edges before its bank write. The pair list's free count is ``PAIR_ENTRIES`` less the pairs admitted at earlier edges, plus those that were valid on ``rob_valid`` in a cycle that ended at edge ``a - 2`` or earlier.
 
 - An op that is not admitted stops the group there, as in the base. The ops held behind it wait with it and are tried again in the next cycle, when the same rule is applied to what is still held.
 - The reserve is kept only in the non-split op's own queue. The other queue, and the pair list, are judged as in the base.

@@ -76,7 +76,7 @@ Figures are from `signoff run signoff/vds_eco_X.toml --record` on each run, reco
 
 ## Targets and results of the 900 MHz grade
 
-Figures come from run grade1 (`runs/grade1.rst`): `make grade` from synthesis in `build/vds_900`, and `signoff run signoff/vds_900.toml --record` on its final database, recorded in `runs/signoff.csv`. The verdict is **SIGNOFF OPEN**: 21 checks pass, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in `signoff/pending`. The locked testbench expects exactly 4 wait states for a lone counter read, which holds at the nominal clocks only. With `clk` at 1.111 ns some reads end after 3 (`doc/interface.rst`, "Counter reads"), so every run of the bench fails at its first such read, and every check that needs a passing run fails with it. The bench is locked, so the fault is listed and not mended. The figures marked "probe" come from a sign-off run on a copy of the project whose bench accepts 3 wait states at this clock, with nothing else changed; they are not sign-off results. Run at every `clk` period from 1.111 to 1.250 ns in 1 ps steps (`make bench-periods`, run bench_periods, `runs/bench_periods.rst`), the locked bench passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns, and each failing run stops at this same check, so with this bench the grade can be no faster than the base, while its timing, clock and layout targets hold at 1.111 ns.
+Figures come from run grade1 (`runs/grade1.rst`): `make grade` from synthesis in `build/vds_900`, and `signoff run signoff/vds_900.toml --record` on its final database, recorded in `runs/signoff.csv`. The verdict is **SIGNOFF OPEN**: 21 checks pass, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in `signoff/pending`. The locked testbench expects exactly 4 wait states for a lone counter read, which the design gives while `clk` runs at exactly twice `hclk`. With `clk` at 1.111 ns some reads end after 3 (`doc/interface.rst`, "Counter reads"), so every run of the bench fails at its first such read, and every check that needs a passing run fails with it. The bench is locked, so the fault is listed and not mended. The figures marked "probe" come from a sign-off run on a copy of the project whose bench accepts 3 wait states at this clock, with nothing else changed; they are not sign-off results. Run at every `clk` period from 1.111 to 1.250 ns in 1 ps steps (`make bench-periods`, run bench_periods, `runs/bench_periods.rst`), the locked bench passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns, and each failing run stops at this same check, so with this bench the grade can be no faster than the base, while its timing, clock and layout targets hold at 1.111 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,7 +118,7 @@ Closed:
 - The base rebuilt in this build from synthesis by `make final`, which reproduced run route5's repair summary and figures exactly. `signoff run signoff/vds.toml` on it gave **SIGNOFF PASS**, 29 passed, with the record compared (21 of 21), and `--release` gave **SIGNOFF PASS** too, under the sign-off configuration whose modes now sit in `signoff/vds.modes.toml` (commit 0dd6964). `make signoff-eco-a` then rebuilt ECO (a) on it with run eco_a2's patch and repair summaries (+18.2 ps routed, 3 cells added and 80 nets routed again in repair, +18.5 ps), passed its own checks and gave **SIGNOFF PASS**, 30 passed, record 22 of 22. `signoff run signoff/vds_eco_a.toml --release` on it gave **SIGNOFF PASS**, 30 passed.
 
 Open:
-- Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of 4 wait states for a lone counter read holds only at the nominal clocks and fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off. The locked bench itself passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns of the periods from 1.111 to 1.250 ns (run bench_periods).
+- Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of exactly 4 wait states for a lone counter read fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off. The locked bench itself passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns of the periods from 1.111 to 1.250 ns (run bench_periods).
 - Release 1.1 is not declared. `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
