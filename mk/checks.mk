@@ -46,6 +46,22 @@ scan-shift: place
 	SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAIN_REPORT=$(CHECK_CHAINS) SCAN_WORK=$(CHECK_DIR)/scan_shift \
 		scripts/scan_shift.sh 2>&1 | tee $(CHECK_DIR)/scan_shift.log
 
+# CHECKS OF A FINAL DATABASE
+# The floorplan and scan check and the scan shift through all chains on a level's final database and
+# netlist, held to the specification's utilisation, not the placed share. Arguments: the level's build
+# folder, a name for the logs and its chain report.
+define final_checks
+	@mkdir -p $(CHECK_DIR)
+	FLOORPLAN_ODB=$(1)/final/$(TOP)_final.odb PLACED_UTILISATION_PCT=$(FINAL_UTILISATION_PCT) \
+		$(check_openroad) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/check_floorplan_$(2).log
+	SCAN_NETLIST=$(1)/final/$(TOP)_final.v SCAN_CHAIN_REPORT=$(3) \
+		SCAN_WORK=$(CHECK_DIR)/scan_shift_$(2) scripts/scan_shift.sh 2>&1 | tee $(CHECK_DIR)/scan_shift_$(2).log
+endef
+
+.PHONY: final-checks
+final-checks: final
+	$(call final_checks,$(BUILD),final,$(BUILD)/place/scan_chains.rpt)
+
 # A copy of the netlist with the scan input of one flop, in the middle of the list, tied low
 scan-shift-bad: place
 	rm -rf $(CHECK_DIR)/scan_shift_bad

@@ -62,7 +62,7 @@ four-state-netlist-bad: $(four_state_netlist_source)
 # change and the 900 MHz grade in turn. The levels run one after another, because the routing and repair
 # stages of two levels would not fit in memory together.
 .PHONY: signoff signoff-base
-signoff-base: final clocks four-state four-state-final check-floorplan scan-shift worst-paths
+signoff-base: final clocks four-state four-state-final final-checks worst-paths
 	signoff run signoff/vds.toml -j $(THREADS) --out build/signoff/vds
 
 signoff: signoff-base

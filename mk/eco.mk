@@ -23,18 +23,13 @@ $(foreach name,$(ECO_NAMES),$(eval $(call eco_rule,$(name))))
 
 # CHECKS OF A REVISION
 # Clock insertion and skew, the four-state reset check on the patched RTL and on the final netlist, the
-# floorplan and scan check and the scan shift through all chains on the final database, and its worst
-# paths. The final database is held to the specification's utilisation, not the placed share.
+# checks of the final database and its worst paths
 define eco_checks
 eco-checks-$(1): eco-$(1)
 	$$(MAKE) --no-print-directory clocks DESIGN_JSON=build/vds_eco_$(1)/design.json BUILD=build/vds_eco_$(1) ECO=$(1)
 	scripts/four_state.sh build/four_state_eco_$(1) build/vds_eco_$(1)/src/rtl
 	scripts/four_state.sh --netlist build/vds_eco_$(1)/final/$(TOP)_final.v build/four_state_gl/vds_eco_$(1)_final
-	@mkdir -p $(CHECK_DIR)
-	FLOORPLAN_ODB=build/vds_eco_$(1)/final/$(TOP)_final.odb PLACED_UTILISATION_PCT=$(FINAL_UTILISATION_PCT) \
-		$(check_openroad) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/check_floorplan_eco_$(1).log
-	SCAN_NETLIST=build/vds_eco_$(1)/final/$(TOP)_final.v SCAN_CHAIN_REPORT=build/vds_eco_$(1)/route/scan_chains.rpt \
-		SCAN_WORK=$(CHECK_DIR)/scan_shift_eco_$(1) scripts/scan_shift.sh 2>&1 | tee $(CHECK_DIR)/scan_shift_eco_$(1).log
+	$$(call final_checks,build/vds_eco_$(1),eco_$(1),build/vds_eco_$(1)/route/scan_chains.rpt)
 	$$(MAKE) --no-print-directory worst-paths DESIGN_JSON=build/vds_eco_$(1)/design.json BUILD=build/vds_eco_$(1) ECO=$(1)
 
 signoff-eco-$(1): eco-checks-$(1)

@@ -22,17 +22,12 @@ grade-evidence: final
 	$(MAKE) --no-print-directory worst-paths SDC_FILES=constraints/vds_900_func.sdc WORST_PATHS_OUT=$(GRADE_BUILD)/evidence
 
 # CHECKS OF THE GRADE
-# Clock insertion and skew, the four-state reset check on the final netlist, the floorplan and scan
-# check and the scan shift through all chains on the final database, and its worst paths. The final
-# database is held to the specification's utilisation, not the placed share.
+# Clock insertion and skew, the four-state reset check on the final netlist, the checks of the final
+# database and its worst paths
 grade-checks: grade
 	$(MAKE) --no-print-directory clocks worst-paths BUILD=$(GRADE_BUILD)
 	scripts/four_state.sh --netlist $(GRADE_BUILD)/final/$(TOP)_final.v build/four_state_gl/vds_900_final
-	@mkdir -p $(CHECK_DIR)
-	FLOORPLAN_ODB=$(GRADE_BUILD)/final/$(TOP)_final.odb PLACED_UTILISATION_PCT=$(FINAL_UTILISATION_PCT) \
-		$(check_openroad) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/check_floorplan_900.log
-	SCAN_NETLIST=$(GRADE_BUILD)/final/$(TOP)_final.v SCAN_CHAIN_REPORT=$(GRADE_BUILD)/place/scan_chains.rpt \
-		SCAN_WORK=$(CHECK_DIR)/scan_shift_900 scripts/scan_shift.sh 2>&1 | tee $(CHECK_DIR)/scan_shift_900.log
+	$(call final_checks,$(GRADE_BUILD),900,$(GRADE_BUILD)/place/scan_chains.rpt)
 
 signoff-grade: grade-checks
 	signoff run signoff/vds_900.toml -j $(THREADS) --out build/signoff/vds_900
