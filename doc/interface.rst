@@ -157,7 +157,7 @@ Completions bound split traffic. Each cluster has two completion ports and the b
 Core reset
 ----------
 
-While the core domain is in reset, ``ren_ready``, ``c*_q_valid`` and ``rob_valid`` are low, and credits and completions are ignored. The internal reset follows ``rst_n`` by three cycles, so ``ren_ready`` is low from the fourth rising edge at which ``rst_n`` is sampled low, and a group transferred at one of the first three of those edges is dropped with the rest. Rename is in reset at the same time and sends nothing that it expects to keep. With ``test_mode`` high the core domain enters and leaves reset within one cycle of ``rst_n``. Every op, queue entry and pair held inside is dropped, and the pair numbers start again from 0.
+While the core domain is in reset, ``ren_ready``, ``c*_q_valid`` and ``rob_valid`` are low, and credits and completions are ignored. The internal reset follows ``rst_n`` by three cycles, and these three outputs are cleared one cycle ahead of it, so they are low in the cycle that ends at the fourth rising edge at which ``rst_n`` is sampled low and after it. A group transferred at one of the first three of those edges is dropped with the rest. Rename is in reset at the same time and sends nothing that it expects to keep. With ``test_mode`` high the core domain enters and leaves reset within one cycle of ``rst_n``. Every op, queue entry and pair held inside is dropped, and the pair numbers start again from 0.
 
 A core reset is applied to rename, both clusters and the ROB together. The clusters must treat every entry that they hold as gone, since their credit counters restart at ``CLUSTER_CREDITS``.
 

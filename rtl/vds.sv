@@ -69,6 +69,7 @@ module vds #(
   logic         rst_stage_n;
   logic         rst_core;
   logic         rst;
+  logic         rst_outputs;
 
   logic         head_take;
   logic [3:0]   head_valid;
@@ -142,12 +143,17 @@ module vds #(
   // Test mode bypasses the pipeline so the tester controls the reset in one cycle.
   assign rst = test_mode ? ~rst_n : rst_core;
 
+  // The handshake outputs are cleared one cycle ahead of rst, so that nothing is taken or handed over at
+  // the edge at which the units are reset. Their release follows rst.
+  assign rst_outputs = test_mode ? ~rst_n : rst_core | ~rst_stage_n;
+
   assign scan_out = 16'd0;
 
   // CENTRE
   vds_intake u_intake (
     .clk           (clk),
     .rst           (rst),
+    .rst_outputs   (rst_outputs),
     .ren_valid     (ren_valid),
     .ren_wide      (ren_wide),
     .ren_op_class  (ren_op_class),
@@ -266,36 +272,39 @@ module vds #(
   vds_dqueue #(
     .CLUSTER_CREDITS (CLUSTER_CREDITS)
   ) u_queue0 (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .wr_valid (queue0_wr_valid),
-    .wr_row   (queue0_wr_row),
-    .wr_data  (queue0_wr_data),
-    .q_valid  (c0_q_valid),
-    .q_data   (c0_q_data),
-    .credit   (c0_credit),
-    .sent     (queue0_sent)
+    .clk         (clk),
+    .rst         (rst),
+    .rst_outputs (rst_outputs),
+    .scan_en     (scan_en),
+    .wr_valid    (queue0_wr_valid),
+    .wr_row      (queue0_wr_row),
+    .wr_data     (queue0_wr_data),
+    .q_valid     (c0_q_valid),
+    .q_data      (c0_q_data),
+    .credit      (c0_credit),
+    .sent        (queue0_sent)
   );
 
   vds_dqueue #(
     .CLUSTER_CREDITS (CLUSTER_CREDITS)
   ) u_queue1 (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .wr_valid (queue1_wr_valid),
-    .wr_row   (queue1_wr_row),
-    .wr_data  (queue1_wr_data),
-    .q_valid  (c1_q_valid),
-    .q_data   (c1_q_data),
-    .credit   (c1_credit),
-    .sent     (queue1_sent)
+    .clk         (clk),
+    .rst         (rst),
+    .rst_outputs (rst_outputs),
+    .scan_en     (scan_en),
+    .wr_valid    (queue1_wr_valid),
+    .wr_row      (queue1_wr_row),
+    .wr_data     (queue1_wr_data),
+    .q_valid     (c1_q_valid),
+    .q_data      (c1_q_data),
+    .credit      (c1_credit),
+    .sent        (queue1_sent)
   );
 
   vds_pair_sb u_pair_sb (
     .clk          (clk),
     .rst          (rst),
+    .rst_outputs  (rst_outputs),
     .scan_en      (scan_en),
     .pw_valid     (pw_valid),
     .pw_row       (pw_row),

@@ -4,6 +4,7 @@ module vds_dqueue #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_outputs,      // rst, and one cycle ahead of it
   input  logic         scan_en,
   input  logic [3:0]   wr_valid,
   input  logic [19:0]  wr_row,
@@ -176,13 +177,17 @@ module vds_dqueue #(
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
-    if (rst) begin
-      q_valid <= '0;
+    if (rst)
       sent <= '0;
-    end else begin
-      q_valid <= 4'b1111 >> (3'd4 - send_count);
+    else
       sent <= send_count;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_outputs)
+      q_valid <= '0;
+    else
+      q_valid <= 4'b1111 >> (3'd4 - send_count);
   end
 
   always_ff @(posedge data_clk) begin

@@ -3,6 +3,7 @@
 module vds_intake (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_outputs,      // rst, and one cycle ahead of it
 
   input  logic [3:0]   ren_valid,
   input  logic [3:0]   ren_wide,
@@ -50,7 +51,6 @@ module vds_intake (
       head_split <= 4'b0000;
       spare_valid <= 4'b0000;
       spare_split <= 4'b0000;
-      ren_ready <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= spare_full ? spare_valid : (transfer ? ren_valid : 4'b0000);
@@ -61,8 +61,14 @@ module vds_intake (
         spare_valid <= ren_valid;
         spare_split <= ren_split;
       end
-      ren_ready <= head_free | ~(spare_full | transfer);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_outputs)
+      ren_ready <= 1'b0;
+    else
+      ren_ready <= head_free | ~(spare_full | transfer);
   end
 
   // GROUP FIELDS

@@ -2,6 +2,7 @@
 module vds_pair_sb (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_outputs,      // rst, and one cycle ahead of it
   input  logic         scan_en,
   input  logic [3:0]   pw_valid,
   input  logic [23:0]  pw_row,
@@ -244,7 +245,6 @@ module vds_pair_sb (
     if (rst) begin
       head <= 8'd0;
       head_plus1 <= 8'd1;
-      rob_valid <= '0;
       rob_fault <= '0;
       reported <= '0;
       ev_pairs <= '0;
@@ -252,12 +252,18 @@ module vds_pair_sb (
     end else begin
       head <= head + 8'(report_count);
       head_plus1 <= head_plus1 + 8'(report_count);
-      rob_valid <= {report_second, report_first};
       rob_fault <= {report_second && faulted[head_plus1], report_first && faulted[head]};
       reported <= report_count;
       ev_pairs <= report_count;
       ev_stray <= stray_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_outputs)
+      rob_valid <= '0;
+    else
+      rob_valid <= {report_second, report_first};
   end
 
   always_ff @(posedge clk) begin
