@@ -33,11 +33,12 @@ export PLACE_DENSITY SCAN_CHAINS SLVT_LIMIT_PCT MACRO_NAMES
 export CLOSE_SLOW_LIBS CLOSE_FAST_LIBS CLOSE_TYPICAL_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_FEED_LEVEL SETUP_MARGIN_PS HOLD_MARGIN_PS
 export RCX_RULES ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITERATION
 export ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM ECO_REPAIR_ROUNDS RESERVE_A_PS RESERVE_S_PS
+export FIX_REACH_UM FIX_ROUNDS
 export FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS
 export YOSYS_MAX_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan pdn place cts route repair final clocks ci-flow model bench bench-periods clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route repair fix final clocks ci-flow model bench bench-periods clean-flow FORCE
 all: place
 
 # STAGE INPUTS
@@ -64,7 +65,10 @@ repair_inputs := $(BUILD)/route/$(TOP)_route.odb $(BUILD)/route/$(TOP)_route.spe
 	flow/reroute.tcl $(if $(ECO),flow/eco_repair.tcl,flow/stages.tcl flow/repair.tcl)
 repair_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL DONT_USE_CELLS RCX_RULES ROUTED_SETUP_MARGIN_PS ROUTED_HOLD_MARGIN_PS ROUTED_SLEW_MARGIN_PCT ROUTED_REROUTE_REACH_UM ROUTE_END_ITERATION $(if $(ECO),ECO_REPAIR_ROUNDS,RESERVE_A_PS RESERVE_S_PS)
 
-final_inputs := $(BUILD)/repair/$(TOP)_repair.odb flow/common.tcl flow/final.tcl
+fix_inputs := $(BUILD)/repair/$(TOP)_repair.odb $(BUILD)/repair/drc.rpt flow/common.tcl flow/timing.tcl flow/reroute.tcl flow/fix.tcl
+fix_settings := THREADS CLOSE_SLOW_LIBS CLOSE_FAST_LIBS RC_TCL RCX_RULES ROUTE_END_ITERATION FIX_REACH_UM FIX_ROUNDS
+
+final_inputs := $(BUILD)/fix/$(TOP)_fix.odb flow/common.tcl flow/final.tcl
 final_settings := THREADS FILL_CELLS TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY SLVT_LIMIT_PCT
 
 # A stage that was stopped before its end (its runtime.txt opened but empty) also reruns, since its
@@ -92,7 +96,9 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP)_cts.odb FORCE
 endif
 $(BUILD)/repair/inputs.sha: $(BUILD)/route/$(TOP)_route.odb FORCE
 	$(call write_stamp,repair)
-$(BUILD)/final/inputs.sha: $(BUILD)/repair/$(TOP)_repair.odb FORCE
+$(BUILD)/fix/inputs.sha: $(BUILD)/repair/$(TOP)_repair.odb FORCE
+	$(call write_stamp,fix)
+$(BUILD)/final/inputs.sha: $(BUILD)/fix/$(TOP)_fix.odb FORCE
 	$(call write_stamp,final)
 
 # STAGES
@@ -124,6 +130,9 @@ endif
 $(BUILD)/repair/$(TOP)_repair.odb: $(BUILD)/repair/inputs.sha
 	$(call openroad_stage,$(if $(ECO),eco_repair,repair))
 
+$(BUILD)/fix/$(TOP)_fix.odb: $(BUILD)/fix/inputs.sha
+	$(call openroad_stage,fix)
+
 $(BUILD)/final/$(TOP)_final.odb $(BUILD)/final/$(TOP)_final.gds $(BUILD)/final/$(TOP)_final.v &: $(BUILD)/final/inputs.sha
 	$(call openroad_stage,final)
 
@@ -134,6 +143,7 @@ place: $(BUILD)/place/$(TOP)_place.odb
 cts: $(BUILD)/cts/$(TOP)_cts.odb
 route: $(BUILD)/route/$(TOP)_route.odb
 repair: $(BUILD)/repair/$(TOP)_repair.odb
+fix: $(BUILD)/fix/$(TOP)_fix.odb
 final: $(BUILD)/final/$(TOP)_final.gds
 
 # CLOCK REPORT

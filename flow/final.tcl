@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage repair
+load_stage fix
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -45,8 +45,8 @@ foreach corner $corners {
 }
 
 # PARASITICS
-# Those of the last routing, which the repair stage extracted and timed. Fill is the only change since.
-set spef $build_dir/repair/$top\_repair.spef
+# Those of the last routing, which the routing fix stage extracted and timed. Fill is the only change since.
+set spef $build_dir/fix/$top\_fix.spef
 check_view $spef
 proc read_parasitics {} {
     foreach corner $::corners {

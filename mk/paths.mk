@@ -1,11 +1,11 @@
 # WORST PATHS
-# Reads the final database and the repair SPEF as they stand and never rebuilds them. This file may be
+# Reads the final database and the routing fix stage's SPEF as they stand and never rebuilds them. This file may be
 # read before BUILD and TOP are set, so the paths expand only in the recipe.
 WORST_PATHS_SPEF ?=
 WORST_PATHS_OUT ?=
 WORST_PATHS_THREADS ?= 4
 worst_paths_odb = $(BUILD)/final/$(TOP)_final.odb
-worst_paths_spef = $(or $(WORST_PATHS_SPEF),$(BUILD)/repair/$(TOP)_repair.spef)
+worst_paths_spef = $(or $(WORST_PATHS_SPEF),$(BUILD)/fix/$(TOP)_fix.spef)
 worst_paths_dir = $(or $(WORST_PATHS_OUT),$(BUILD)/final)/worst_paths
 worst_paths_report = $(or $(WORST_PATHS_OUT),$(BUILD)/final)/worst_paths.rpt
 

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# Built from what make final and the repair stage wrote, which views reads as it stands and never
+# Built from what make final and the routing fix stage wrote, which views reads as it stands and never
 # rebuilds. Each view is made again when the content of its inputs or its settings changes.
 VIEWS_REVISIONS ?= build/vds build/vds_eco_a build/vds_eco_b build/vds_900
 .PHONY: views views-all
@@ -11,7 +11,7 @@ ifneq ($(origin VIEWS_TOP),command line)
 # Every input of the revisions in $(1) is checked before any view is built
 views_check = missing=0; \
 	for build in $(1); do \
-		for file in final/$(TOP)_final.odb final/$(TOP)_final.v final/$(TOP)_final.gds repair/$(TOP)_repair.spef; do \
+		for file in final/$(TOP)_final.odb final/$(TOP)_final.v final/$(TOP)_final.gds fix/$(TOP)_fix.spef; do \
 			[[ -s $$build/$$file ]] || { echo "VIEWS FAILED: $$build/$$file is missing or empty"; missing=1; }; \
 		done; \
 	done; \
@@ -42,7 +42,7 @@ else
 views_dir := $(BUILD)/views
 views_work := $(views_dir)/work
 final_prefix := $(BUILD)/final/$(VIEWS_TOP)_final
-repair_spef := $(BUILD)/repair/$(VIEWS_TOP)_repair.spef
+fix_spef := $(BUILD)/fix/$(VIEWS_TOP)_fix.spef
 view_prefix := $(views_dir)/$(VIEWS_TOP)
 view_files := $(addprefix $(view_prefix),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc _pins.txt)
 
@@ -50,11 +50,11 @@ view_files := $(addprefix $(view_prefix),.gds .lef .v .spef _ss.lib _tt.lib _ff.
 # The thread count is in no stamp, because no view depends on it
 views_gds_inputs := $(final_prefix).gds
 views_netlist_inputs := $(final_prefix).v
-views_spef_inputs := $(repair_spef)
+views_spef_inputs := $(fix_spef)
 views_abstract_inputs := $(final_prefix).odb flow/common.tcl flow/views_abstract.tcl
 views_pins_inputs := $(final_prefix).odb flow/pin_order.tcl scripts/pin_table.tcl
 
-views_timing_inputs := $(final_prefix).odb $(repair_spef) flow/common.tcl flow/views.tcl
+views_timing_inputs := $(final_prefix).odb $(fix_spef) flow/common.tcl flow/views.tcl
 views_ss_inputs := $(views_timing_inputs) $(SDC_FILES)
 views_ss_settings := CLOSE_SLOW_LIBS
 views_tt_inputs := $(views_timing_inputs) $(SDC_FILES)
@@ -89,7 +89,7 @@ $(view_prefix).v: $(views_work)/netlist.sha
 	cp $(final_prefix).v $@
 
 $(view_prefix).spef: $(views_work)/spef.sha
-	cp $(repair_spef) $@
+	cp $(fix_spef) $@
 
 # ABSTRACT AND PIN TABLE
 $(view_prefix).lef: $(views_work)/abstract.sha
