@@ -236,7 +236,7 @@ Utilisation, final database  45.9% (runs route4, route5)
 Netlist freeze
 --------------
 
-The netlist is frozen with the final database of run route5, which ``make final`` rebuilds from the RTL of RTL freeze and the flow scripts of this commit. Both late changes start from that database (``build/vds/final/vds_final.odb``), and the base's scripts stay as they are, so ``make`` still rebuilds it.
+Release 1.0's netlist was frozen with the final database of run route5, built from the RTL of RTL freeze. The core reset mend that followed (``runs/route6.rst``) changes the RTL, so ``make final`` now builds a new base, which is frozen in its turn once it is closed. Both late changes start from the base's final database (``build/vds/final/vds_final.odb``).
 
 Each patch's cost is measured the way its ECO is made: the patched RTL is synthesized with the base's script, only the changed logic is carried into a copy of the routed base (below), the new cells are placed beside their fan-in with the rest locked and routed, and the copy is timed at SS on its extracted wires before any repair. The stages are those of ``make worst-paths``: A ends in ``u_alloc``, S in ``u_steer`` and the table, and the A loop starts and ends in A.
 

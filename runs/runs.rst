@@ -25,6 +25,7 @@ grade0 see note  timing only  -120.0     -14,409    +3.8       n/a        n/a   
 grade1 see note  sign-off     +21.8      0          +4.1       0          0         6,662     grade1.rst (900 MHz grade from synthesis)
 clean1 1008b51   sign-off     +9.9       0          +5.1       0          0         6,656     clean1.rst (make signoff from a clean checkout, base and ECOs)
 clean1 1008b51   sign-off     +21.8      0          +4.1       0          0         6,662     clean1.rst (the same run, restarted: the grade)
+route6 4ee851a   sign-off     +16.4      0          +1.8       0          2,848\*\* 6,644     route6.rst (core reset mend, shift mode with every scan flop clocked; not closed)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -36,6 +37,8 @@ route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repai
 \* place1 ran on that commit's flow with the earlier functional SDC, which left ``scan_en`` and ``test_mode`` free.
 
 grade0 and grade1 ran at 1.111 ns, with setup on the grade's ``clk``. grade0 timed run route5's final database, rebuilt by ``make final``, with the grade's constraints and the worst-path script of the commit that records it. grade1 ran the flow of that commit in ``build/vds_900``.
+
+\*\* route6's DRC column counts the router's own violations after repair. Sign-off judged 0 DRC markers on that database.
 
 Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs route5, eco_a2 and eco_b3, which that commit's flow rebuilds.
 

@@ -2,7 +2,7 @@
 
 Sokolov-VDS is the vector dispatch steering unit of one core of a server processor. It takes four renamed vector micro-ops a cycle from rename, splits each 256-bit op into two 128-bit halves, steers each narrower op to one of two vector clusters by where its sources live, and queues the entries in one 128-entry dispatch queue per cluster. A pair scoreboard reports finished split ops to the reorder buffer in order. Counters and control sit on a 32-bit AHB-Lite port.
 
-The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with 49,219 placed instances and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
+The block is one flat level, `vds`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with about 49,500 placed instances and 12 SRAM macros. The RTL is SystemVerilog, and the flow is our own Yosys and OpenROAD Tcl, one script a stage, driven by make.
 
 ![Routed layout, run route5](runs/route5.png)
 
@@ -10,11 +10,14 @@ The block is delivered in three revisions with the same ports and pins: the base
 
 A fourth deliverable, the 900 MHz grade `vds_900`, is the base closed with `clk` at 1.111 ns: the same RTL, ports, pins, macros and outline, built by the same flow from synthesis with the grade's constraints (`doc/plan.rst`, "900 MHz grade"; `doc/integration.rst`). It meets every timing, layout and clock target, and is not signed off, because the locked testbench fails at its clock (below).
 
+The RTL and constraints of this commit differ from release 1.0 in two ways. `ren_ready`, `c*_q_valid` and `rob_valid` are now cleared one cycle ahead of the internal core reset, so they are low from the fourth rising edge at which `rst_n` is sampled low, where release 1.0 still took a fourth group and handed entries and reports over at the edge at which the units reset (`doc/interface.rst`, "Core reset"). The shift-mode SDC now holds `scan_en` at 1 at the scan flops only, and the registers behind the four clock gates are clocked in `shift`. In release 1.0's `shift` mode those registers (about a quarter of the scan flops) had no clock, so their shift setup and hold were checked at no corner, and its scan shift simulation of the base ran on the placed netlist, not the final one. The base has been laid out again on this RTL (run route6, `runs/route6.rst`) and is **not closed**: its repair stage left 2,848 router violations. Its sign-off passes every check but the record, and the revisions have not been rebuilt on it. The tables below give release 1.0's figures unless they name run route6.
+
 Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS, recorded with `--record`, `signoff run --release` passes at every level, and `make signoff` from a clean checkout rebuilt all three revisions and gave SIGNOFF PASS at every level with the project's own checks passing. The figures below come from the runs named, on the databases that the committed flow builds.
 
 | Revision | Sign-off | `--release` | Record |
 |---|---|---|---|
 | `vds` | **SIGNOFF PASS**, 28 checks passed, none failed (`signoff run signoff/vds.toml --record`, run route5) | **SIGNOFF PASS**, 29 passed with the record compared (at commit b90d385) | `runs/route5.rst`, `runs/freeze.rst` |
+| `vds`, current RTL (run route6, not closed) | SIGNOFF FAIL, 28 passed, record failed on wire length (not recorded, because the router's 2,848 violations stand) | not run | `runs/route6.rst` |
 | `vds_eco_a` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_a2) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_a2.rst` |
 | `vds_eco_b` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_b3) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_b2.rst` |
 | `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade1); 22 passed, the same 7 open, on the clean rebuild (run clean1) | SIGNOFF FAIL, 22 passed, the same 7 failed (working build, commit 1008b51's flow) | `runs/grade1.rst`, `runs/grade0.rst`, `runs/clean1.rst` |
@@ -31,7 +34,8 @@ Figures come from run route5: run route4's routed database (the flow of commit 9
 | Last completion to ROB report | at most 6 cycles | checked as at most 6 | every bench run's latency check passes |
 | Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +19.0 ps, TNS 0 (sign-off) | route5 |
 | Setup, `func` at TT and FF | 0 ps | +253.9 ps at TT, +360.8 ps at FF | route5 |
-| Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +3.8 ps at FF, +10.0 ps at TT, +19.1 ps at SS, TNS 0 (sign-off) | route5 |
+| Hold, `func` and `shift`, every corner, 8 ps uncertainty | 0 ps | +3.8 ps at FF, +10.0 ps at TT, +19.1 ps at SS, TNS 0 (sign-off; in `shift` without the registers behind the clock gates) | route5 |
+| Hold, `func` and `shift` with every scan flop clocked | 0 ps | +1.8 ps at FF, +6.1 ps at TT, +16.1 ps at SS, TNS 0 (sign-off, not closed) | route6 |
 | Setup, `shift` at SS | 0 ps | +708.7 ps | route5 |
 | Port budgets, uncertainty, derates, exceptions | as specified | pass | route5 sign-off; `signoff --early` in CI |
 | Clock insertion delay, every sink, macros included | at most 350 ps | `clk` 272.5 ps at SS, 207.4 at TT, 171.6 at FF; `hclk` 82.8, 61.3 and 50.0 ps (`make clocks`) | route5 |
@@ -47,7 +51,8 @@ Figures come from run route5: run route4's routed database (the flow of commit 9
 | Size | about 50,000 instances, 12 macros | 46,662 cells, 2,545 taps and end caps, 12 macros | route5 |
 | Line and branch coverage | at least 90% | 100% of lines, 99.3% of branches | route5 sign-off, and CI |
 | Mutants caught | all | 100% | route5 sign-off, and CI |
-| Scan shift through all 16 chains | pass | pass (`make scan-shift`) | route5 |
+| Scan shift through all 16 chains | pass | pass on the placed netlist (`make scan-shift`) | route5 |
+| Scan shift through all 16 chains, final netlist | pass | pass (`make final-checks`, 615 edges on each clock) | route6 |
 | No control output unknown after reset | pass | pass on the RTL, the synthesized netlist and the final netlist (`make four-state`, `four-state-netlist`, `four-state-final`) | route5 |
 
 Sign-off timed both modes (`func`, `shift`) at SS, TT and FF. Figures that rest on the register-file macros use their typical-only Liberty with a 10% derate, and the macros' power adds a planning figure, so those figures are estimates.
@@ -118,6 +123,8 @@ Closed:
 - The base rebuilt in this build from synthesis by `make final`, which reproduced run route5's repair summary and figures exactly. `signoff run signoff/vds.toml` on it gave **SIGNOFF PASS**, 29 passed, with the record compared (21 of 21), and `--release` gave **SIGNOFF PASS** too, under the sign-off configuration whose modes now sit in `signoff/vds.modes.toml` (commit 0dd6964). `make signoff-eco-a` then rebuilt ECO (a) on it with run eco_a2's patch and repair summaries (+18.2 ps routed, 3 cells added and 80 nets routed again in repair, +18.5 ps), passed its own checks and gave **SIGNOFF PASS**, 30 passed, record 22 of 22. `signoff run signoff/vds_eco_a.toml --release` on it gave **SIGNOFF PASS**, 30 passed.
 
 Open:
+- The base on the current RTL and shift constraints (run route6, `runs/route6.rst`). The reserve round of its repair stage changed 1,629 cells in the middle of the core, and its detailed route stopped with DRT-1231 on a scan flop's SI pin and, routed again, ended with 2,848 router violations (537 of them shorts). The routing fix stage that now follows repair (`make fix`) met DRT-1231 again in its first round and ended it at 2,806 violations, so routing the same cells again does not clear them. Room in the middle of the core, or a reserve round held to threshold swaps, are the next trials. Sign-off of the repaired database passes every check but the record (wire length), with 0 judged DRC markers and LVS passing, but it is not recorded, and `make final` stops at the fix stage until the violations are cleared.
+- ECO (a), ECO (b) and the 900 MHz grade have not been signed off on the current RTL and shift constraints. Their figures above are those of release 1.0's runs.
 - Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of exactly 4 wait states for a lone counter read fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off. The locked bench itself passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns of the periods from 1.111 to 1.250 ns (run bench_periods).
 - Release 1.1 is not declared. `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
@@ -132,7 +139,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base on its placed database and of the 900 MHz grade on its synthesized netlist, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 935 s (15.6 minutes) at commit feae901 on an otherwise idle machine. The grade's synthesis and early sign-off took 2 min 15 s when run alone, and run beside the other checks |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
-| `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, fill and the GDS |
+| `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, the routing fix (`make fix`: the nets at each router violation routed again, up to three rounds, failing if any remain), fill and the GDS |
+| `make final-checks` | the floorplan and scan check and the scan shift through all chains on the final database and netlist (part of `make signoff-base`) |
 | `make views` | the hand-off views of a revision (`BUILD=build/vds_eco_a`, `_b` or `build/vds_900`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin table |
 | `make views-all` | the views of all four, with their pin tables compared |
 | `make eco-a`, `make eco-b` | each late change from the base's final database into `build/vds_eco_a` or `build/vds_eco_b` |
