@@ -27,12 +27,25 @@ four_state_netlist_source := $(if $(filter command line environment,$(origin NET
 four-state:
 	scripts/four_state.sh build/four_state
 
+# A copy of the RTL whose queue valid registers keep their value in reset. The check must fail on queue
+# 0's outputs, not on a compile error. Icarus takes the else branch of an unknown reset, so the valid
+# bits may come out known over unknown payload.
 four-state-bad:
 	rm -rf build/four_state_bad
 	mkdir -p build/four_state_bad/rtl
 	cp rtl/*.sv build/four_state_bad/rtl/
-	sed -i "/q_valid <= '0;/d" build/four_state_bad/rtl/vds_dqueue.sv
-	! scripts/four_state.sh build/four_state_bad build/four_state_bad/rtl
+	sed -i "s/q_valid <= '0;/q_valid <= q_valid;/" build/four_state_bad/rtl/vds_dqueue.sv
+	grep -q 'q_valid <= q_valid;' build/four_state_bad/rtl/vds_dqueue.sv
+	@if scripts/four_state.sh build/four_state_bad build/four_state_bad/rtl > build/four_state_bad/four_state.log 2>&1; then \
+		echo "FOUR-STATE-BAD FAILED: the check passed a queue valid register without reset"; exit 1; \
+	fi; \
+	grep -m 1 '^unknown' build/four_state_bad/seed1.log || true; \
+	if ! grep -qE '^unknown (core control output .* c0_q_valid [01x]*x|payload on c0 slot)' build/four_state_bad/seed1.log \
+		|| ! grep -qE '^FOUR-STATE FAIL: [0-9]+ unknown values' build/four_state_bad/seed1.log; then \
+		tail -n 3 build/four_state_bad/four_state.log; \
+		echo "FOUR-STATE-BAD FAILED: the check failed, but not on queue 0's outputs"; exit 1; \
+	fi; \
+	echo "FOUR-STATE-BAD PASSED: the check fails on the queue valid register without reset"
 
 four-state-netlist: $(four_state_netlist_source)
 	scripts/four_state.sh --netlist $(NETLIST) build/four_state_gl/$(basename $(notdir $(NETLIST)))

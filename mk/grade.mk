@@ -33,7 +33,8 @@ signoff-grade: grade-checks
 	signoff run signoff/vds_900.toml -j $(THREADS) --out build/signoff/vds_900
 
 # EARLY SIGN-OFF IN CI
-# The grade's constraints against its limits on its synthesized netlist, which CI builds in about a minute
+# The grade's constraints against its limits on its placed database, because the shift SDC names the
+# scan flops, which the floorplan stage puts in
 early-grade:
-	$(MAKE) --no-print-directory grade-design synth BUILD=$(GRADE_BUILD)
-	signoff run signoff/vds_900.toml -j $(THREADS) --early $(GRADE_BUILD)/synth/$(TOP)_synth.v --out build/signoff-early-900
+	$(MAKE) --no-print-directory grade-design place BUILD=$(GRADE_BUILD)
+	signoff run signoff/vds_900.toml -j $(THREADS) --early $(GRADE_BUILD)/place/$(TOP)_place.odb --out build/signoff-early-900

@@ -89,7 +89,7 @@ Figures come from run grade1 (`runs/grade1.rst`): `make grade` from synthesis in
 | Setup, `func` at TT and FF | 0 ps | +223.2 ps at TT, +306.5 ps at FF | grade1 |
 | Setup, `shift` at SS, TT and FF | 0 ps | +487.0, +677.0 and +779.4 ps | grade1 |
 | Hold, `func` and `shift`, every corner | 0 ps | +4.1 ps at FF, +8.3 ps at TT, +17.6 ps at SS, TNS 0 | grade1 |
-| Port budgets (44.8%, 40% and 50% of the period, AHB 1,000 ps), uncertainty, derates, exceptions | as specified | pass | grade1 sign-off; `signoff --early` on the synthesized netlist in CI |
+| Port budgets (44.8%, 40% and 50% of the period, AHB 1,000 ps), uncertainty, derates, exceptions | as specified | pass | grade1 sign-off; `signoff --early` on the placed database in CI |
 | Clock insertion, every sink | at most 350 ps | `clk` 277.5 ps at SS, 211.3 at TT, 175.0 at FF; `hclk` 83.2, 61.6 and 50.1 ps (`make clocks`) | grade1 |
 | Clock skew, every sink | at most 80 ps | `clk` 47.4 ps at SS, 41.1 at TT, 38.5 at FF; `hclk` 4.1, 3.8 and 3.7 ps (`make clocks`) | grade1 |
 | Slew, capacitance, fanout | kit and SDC limits | pass | grade1 sign-off |
@@ -137,7 +137,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base on its placed database and of the 900 MHz grade on its synthesized netlist, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 935 s (15.6 minutes) at commit feae901 on an otherwise idle machine. The grade's synthesis and early sign-off took 2 min 15 s when run alone, and run beside the other checks |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base and of the 900 MHz grade on their placed databases, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 935 s (15.6 minutes) at commit feae901 on an otherwise idle machine. The grade's early sign-off runs on its placed database, because the shift SDC names the scan flops |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, the routing fix (`make fix`: the nets at each router violation routed again, up to three rounds, failing if any remain), fill and the GDS |
 | `make final-checks` | the floorplan and scan check and the scan shift through all chains on the final database and netlist (part of `make signoff-base`) |
