@@ -26,6 +26,7 @@ grade1 see note  sign-off     +21.8      0          +4.1       0          0     
 clean1 1008b51   sign-off     +9.9       0          +5.1       0          0         6,656     clean1.rst (make signoff from a clean checkout, base and ECOs)
 clean1 1008b51   sign-off     +21.8      0          +4.1       0          0         6,662     clean1.rst (the same run, restarted: the grade)
 route6 4ee851a   sign-off     +16.4      0          +1.8       0          2,848\*\* 6,644     route6.rst (core reset mend, shift mode with every scan flop clocked; not closed)
+grade2 6277c8d   sign-off     +15.7      0          +4.7       0          0         6,669     grade2.rst (900 MHz grade on the mended RTL and shift mode)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.

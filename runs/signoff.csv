@@ -18,18 +18,18 @@ vds,setup_slack_ns,0.018988
 vds,synth_cells,43986
 vds,timed_endpoints,30102
 vds,wire_length_um,430449
-vds_900,cell_area_um2,6661.95
+vds_900,cell_area_um2,6668.95
 vds_900,core_area_um2,18412.5
 vds_900,die_area_um2,20578.6
 vds_900,excepted_endpoints,276
 vds_900,exceptions,12
-vds_900,hold_slack_ns,0.004053
+vds_900,hold_slack_ns,0.004667
 vds_900,max_delays_ns,1.111
 vds_900,period_ns,1.111
-vds_900,setup_slack_ns,0.02179
-vds_900,synth_cells,43986
-vds_900,timed_endpoints,30102
-vds_900,wire_length_um,432699
+vds_900,setup_slack_ns,0.015659
+vds_900,synth_cells,44088
+vds_900,timed_endpoints,30106
+vds_900,wire_length_um,443439
 vds_eco_a,bench_burst_writes_per_cycle,8
 vds_eco_a,bench_cycles,3497
 vds_eco_a,bench_steady_writes_per_cycle,4

@@ -10,7 +10,7 @@ The block is delivered in three revisions with the same ports and pins: the base
 
 A fourth deliverable, the 900 MHz grade `vds_900`, is the base closed with `clk` at 1.111 ns: the same RTL, ports, pins, macros and outline, built by the same flow from synthesis with the grade's constraints (`doc/plan.rst`, "900 MHz grade"; `doc/integration.rst`). It meets every timing, layout and clock target, and is not signed off, because the locked testbench fails at its clock (below).
 
-The RTL and constraints of this commit differ from release 1.0 in two ways. `ren_ready`, `c*_q_valid` and `rob_valid` are now cleared one cycle ahead of the internal core reset, so they are low from the fourth rising edge at which `rst_n` is sampled low, where release 1.0 still took a fourth group and handed entries and reports over at the edge at which the units reset (`doc/interface.rst`, "Core reset"). The shift-mode SDC now holds `scan_en` at 1 at the scan flops only, and the registers behind the four clock gates are clocked in `shift`. In release 1.0's `shift` mode those registers (about a quarter of the scan flops) had no clock, so their shift setup and hold were checked at no corner, and its scan shift simulation of the base ran on the placed netlist, not the final one. The base has been laid out again on this RTL (run route6, `runs/route6.rst`) and is **not closed**: its repair stage left 2,848 router violations. Its sign-off passes every check but the record, and the revisions have not been rebuilt on it. The tables below give release 1.0's figures unless they name run route6.
+The RTL and constraints of this commit differ from release 1.0 in two ways. `ren_ready`, `c*_q_valid` and `rob_valid` are now cleared one cycle ahead of the internal core reset, so they are low from the fourth rising edge at which `rst_n` is sampled low, where release 1.0 still took a fourth group and handed entries and reports over at the edge at which the units reset (`doc/interface.rst`, "Core reset"). The shift-mode SDC now holds `scan_en` at 1 at the scan flops only, and the registers behind the four clock gates are clocked in `shift`. In release 1.0's `shift` mode those registers (about a quarter of the scan flops) had no clock, so their shift setup and hold were checked at no corner, and its scan shift simulation of the base ran on the placed netlist, not the final one. The base has been laid out again on this RTL (run route6, `runs/route6.rst`) and is **not closed**: its repair stage left 2,848 router violations. Its sign-off passes every check but the record, and the revisions have not been rebuilt on it. The 900 MHz grade has been built again on this RTL (run grade2, `runs/grade2.rst`) and meets every target that it met before. The tables below give release 1.0's figures unless they name run route6 or grade2.
 
 Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS, recorded with `--record`, `signoff run --release` passes at every level, and `make signoff` from a clean checkout rebuilt all three revisions and gave SIGNOFF PASS at every level with the project's own checks passing. The figures below come from the runs named, on the databases that the committed flow builds.
 
@@ -20,7 +20,7 @@ Release 1.0 is commit 02e3f93 (tagged `v1.0`). Every revision gives SIGNOFF PASS
 | `vds`, current RTL (run route6, not closed) | SIGNOFF FAIL, 28 passed, record failed on wire length (not recorded, because the router's 2,848 violations stand) | not run | `runs/route6.rst` |
 | `vds_eco_a` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_a2) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_a2.rst` |
 | `vds_eco_b` | **SIGNOFF PASS**, 29 passed (`--record`, run eco_b3) | **SIGNOFF PASS**, 30 passed (at commit b90d385) | `runs/eco_b2.rst` |
-| `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade1); 22 passed, the same 7 open, on the clean rebuild (run clean1) | SIGNOFF FAIL, 22 passed, the same 7 failed (working build, commit 1008b51's flow) | `runs/grade1.rst`, `runs/grade0.rst`, `runs/clean1.rst` |
+| `vds_900` (900 MHz grade, not in release 1.0) | **SIGNOFF OPEN**, 21 passed, 7 open on the locked bench (`--record`, run grade2, current RTL and shift constraints); the same on grade1 and its clean rebuild clean1 (22 passed there) | SIGNOFF FAIL, 22 passed, the same 7 failed (working build, commit 1008b51's flow) | `runs/grade2.rst`, `runs/grade1.rst`, `runs/grade0.rst`, `runs/clean1.rst` |
 
 ## Targets and results of the base
 
@@ -81,30 +81,30 @@ Figures are from `signoff run signoff/vds_eco_X.toml --record` on each run, reco
 
 ## Targets and results of the 900 MHz grade
 
-Figures come from run grade1 (`runs/grade1.rst`): `make grade` from synthesis in `build/vds_900`, and `signoff run signoff/vds_900.toml --record` on its final database, recorded in `runs/signoff.csv`. The verdict is **SIGNOFF OPEN**: 21 checks pass, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in `signoff/pending`. The locked testbench expects exactly 4 wait states for a lone counter read, which the design gives while `clk` runs at exactly twice `hclk`. With `clk` at 1.111 ns some reads end after 3 (`doc/interface.rst`, "Counter reads"), so every run of the bench fails at its first such read, and every check that needs a passing run fails with it. The bench is locked, so the fault is listed and not mended. The figures marked "probe" come from a sign-off run on a copy of the project whose bench accepts 3 wait states at this clock, with nothing else changed; they are not sign-off results. Run at every `clk` period from 1.111 to 1.250 ns in 1 ps steps (`make bench-periods`, run bench_periods, `runs/bench_periods.rst`), the locked bench passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns, and each failing run stops at this same check, so with this bench the grade can be no faster than the base, while its timing, clock and layout targets hold at 1.111 ns.
+Figures come from run grade2 (`runs/grade2.rst`), on the current RTL and shift constraints: `make grade` from synthesis in `build/vds_900`, and `signoff run signoff/vds_900.toml --record` on its final database, recorded in `runs/signoff.csv`. The verdict is **SIGNOFF OPEN**: 21 checks pass, and bench, coverage, mutants, gatesim, power, ir and the throughput goal are open in `signoff/pending`. The locked testbench expects exactly 4 wait states for a lone counter read, which the design gives while `clk` runs at exactly twice `hclk`. With `clk` at 1.111 ns some reads end after 3 (`doc/interface.rst`, "Counter reads"), so every run of the bench fails at its first such read, and every check that needs a passing run fails with it. The bench is locked, so the fault is listed and not mended. The figures marked "probe" come from a sign-off run on run grade1's database, on release 1.0's RTL, in a copy of the project whose bench accepts 3 wait states at this clock, with nothing else changed; they are not sign-off results. Run at every `clk` period from 1.111 to 1.250 ns in 1 ps steps (`make bench-periods`, run bench_periods, `runs/bench_periods.rst`), the locked bench passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns, and each failing run stops at this same check, so with this bench the grade can be no faster than the base, while its timing, clock and layout targets hold at 1.111 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +21.8 ps, TNS 0 (sign-off) | grade1 |
-| Setup, `func` at TT and FF | 0 ps | +223.2 ps at TT, +306.5 ps at FF | grade1 |
-| Setup, `shift` at SS, TT and FF | 0 ps | +487.0, +677.0 and +779.4 ps | grade1 |
-| Hold, `func` and `shift`, every corner | 0 ps | +4.1 ps at FF, +8.3 ps at TT, +17.6 ps at SS, TNS 0 | grade1 |
-| Port budgets (44.8%, 40% and 50% of the period, AHB 1,000 ps), uncertainty, derates, exceptions | as specified | pass | grade1 sign-off; `signoff --early` on the placed database in CI |
-| Clock insertion, every sink | at most 350 ps | `clk` 277.5 ps at SS, 211.3 at TT, 175.0 at FF; `hclk` 83.2, 61.6 and 50.1 ps (`make clocks`) | grade1 |
-| Clock skew, every sink | at most 80 ps | `clk` 47.4 ps at SS, 41.1 at TT, 38.5 at FF; `hclk` 4.1, 3.8 and 3.7 ps (`make clocks`) | grade1 |
-| Slew, capacitance, fanout | kit and SDC limits | pass | grade1 sign-off |
-| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | grade1 sign-off |
-| LVS, equivalence, crossings | pass | pass | grade1 sign-off |
-| SLVT share of cells | at most 28% | 0.5% | grade1 final stage |
-| Utilisation of the final database | 46% | 46.1% | grade1 sign-off |
-| Outline, pins, pin order | the base's | the base's die and core; pin table equal to the base's (`make views`) | grade1 |
+| Setup, `func` at SS with 5% OCV and 40 ps uncertainty | 0 ps | +15.7 ps, TNS 0 (sign-off) | grade2 |
+| Setup, `func` at TT and FF | 0 ps | +221.6 ps at TT, +303.0 ps at FF | grade2 |
+| Setup, `shift` at SS, TT and FF, every scan flop clocked | 0 ps | +476.3, +677.2 and +788.2 ps | grade2 |
+| Hold, `func` and `shift`, every corner | 0 ps | +4.7 ps at FF, +9.5 ps at TT, +19.2 ps at SS, TNS 0 | grade2 |
+| Port budgets (44.8%, 40% and 50% of the period, AHB 1,000 ps), uncertainty, derates, exceptions | as specified | pass | grade2 sign-off; `signoff --early` on the placed database in CI |
+| Clock insertion, every sink | at most 350 ps | `clk` 273.3 ps at SS, 207.9 at TT, 171.9 at FF; `hclk` 83.8, 62.0 and 50.5 ps (`make clocks`) | grade2 |
+| Clock skew, every sink | at most 80 ps | `clk` 40.6 ps at SS, 35.2 at TT, 33.3 at FF; `hclk` 3.9, 3.7 and 3.7 ps (`make clocks`) | grade2 |
+| Slew, capacitance, fanout | kit and SDC limits | pass | grade2 sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers (44 of 216 windows drawn) | grade2 sign-off |
+| LVS, equivalence, crossings | pass | pass | grade2 sign-off |
+| SLVT share of cells | at most 28% | 0.7% | grade2 final stage |
+| Utilisation of the final database | 46% | 46.1% | grade2 sign-off |
+| Outline, pins, pin order | the base's | the base's die and core; pin table equal to the base's (`make views`; not run on grade2) | grade1 |
 | Throughput, one op in four split | 4.0 ops a cycle | open (locked bench); probe: 4.00 | grade1 |
 | Static IR drop per rail, 3 mW a macro | at most 2% | open (locked bench); probe: 1.48% | grade1 |
 | Power on the workload, TT | reported | open (locked bench); probe: 121.8 mW, leakage 1.6 mW (base 112.5 and 1.6) | grade1 |
 | Testbench, coverage, mutants, gate simulation at 1.111 ns | pass | open (locked bench); probe: all 12 runs pass | grade1 |
-| Scan shift through all 16 chains, four-state reset on the final netlist | pass | pass (`make grade-checks`) | grade1 |
+| Scan shift through all 16 chains, four-state reset on the final netlist | pass | pass (`make grade-checks`) | grade2 |
 
-The grade closed at the first attempt, without an RTL change or useful skew. Timed at 1.111 ns, the base's own final database misses by 120.0 ps in the scoreboard's head select (187 endpoints, TNS -14.4 ns, run grade0, `runs/grade0.rst`). Built from synthesis with the grade's constraints, the head select ends at +33.8 ps, and the worst path at +21.8 ps.
+The grade closed at the first attempt, without an RTL change or useful skew. Timed at 1.111 ns, the base's own final database misses by 120.0 ps in the scoreboard's head select (187 endpoints, TNS -14.4 ns, run grade0, `runs/grade0.rst`). Built from synthesis with the grade's constraints, the head select ends at +33.8 ps, and the worst path at +21.8 ps (grade1). Run grade2 built it again on the current RTL and shift constraints with the same flow, and it closed at the first attempt as well, with its worst path at +15.7 ps in the scoreboard's stray count and 0 router violations after repair.
 
 ## What is closed and what is open
 
@@ -119,12 +119,12 @@ Closed:
 - `make signoff` from a clean checkout. The run started at commit b4f4ded, and the ECO scripts of b90d385 and the pending list and record of 4615093 were pulled into it before its ECO stages, so its flow, scripts, constraints, RTL, pending list and record were those of 02e3f93 (the commits after b4f4ded change only those files, documents and run records). It rebuilt route4's routing, route5's repair and the routing and repair of eco_a2 and eco_b3 exactly (the same parasitics and repair summaries), passed every own check and gave SIGNOFF PASS for `vds` (29 passed), `vds_eco_a` (30) and `vds_eco_b` (30). It took 16,851 s (4.7 hours) of its own: 956 s to the clock trees, then 15,895 s from routing to the last sign-off, not counting 3,272 s for which it was held while the working build's ECO (b) repair ran, so that two 22 GB stages never ran together. Other runs shared the machine throughout. `make views-all` then built the views of all three revisions in that checkout in 790 s, with pin tables equal to each other and to the working build's.
 - `make signoff` of all four levels from a clean checkout of commit 1008b51 (run clean1, `runs/clean1.rst`). It rebuilt the base and both ECO revisions exactly (the same routing and repair parasitics and final netlists as runs route5 and eco_a2, and eco_b3's routing and repair summary) and gave **SIGNOFF PASS** for `vds` (29 passed, record 21 of 21), `vds_eco_a` (30, 22 of 22) and `vds_eco_b` (30, 22 of 22): 8,730 s to the base's verdict, 3,862 s more to ECO (a)'s and 5,140 s more to ECO (b)'s, 17,732 s (4.9 hours) for the three revisions of release 1.0. It was stopped once, 36 minutes into the grade's routing, and `make signoff-grade` in the same checkout resumed it there. The grade then rebuilt run grade1 exactly (the same routing and repair parasitics and final netlist) and gave SIGNOFF OPEN, 22 passed, record 14 of 14, open only on the locked bench's rows, in 5,854 s. The four levels took 24,398 s (6.8 hours) of finished work, not counting the stopped 36 minutes of routing. `signoff run signoff/vds_eco_b.toml --release` on that checkout's ECO (b) gave **SIGNOFF PASS**, 30 passed.
 - Both late changes, signed off on run route5's database with 0.20% (ECO (a)) and 0.56% (ECO (b)) of the base's instances disturbed, and the views of all three revisions, with the same pin table (`make views-all`).
-- The 900 MHz grade's timing in both modes at every corner, its clocks, layout, DRC, LVS, equivalence and crossings, and the project's own checks on its final database (run grade1, `make grade-checks`), with its views and a pin table equal to the base's (`make views BUILD=build/vds_900`).
+- The 900 MHz grade's timing in both modes at every corner, its clocks, layout, DRC, LVS, equivalence and crossings, and the project's own checks on its final database (runs grade1 and grade2, `make grade-checks`), with its views and a pin table equal to the base's (`make views BUILD=build/vds_900`).
 - The base rebuilt in this build from synthesis by `make final`, which reproduced run route5's repair summary and figures exactly. `signoff run signoff/vds.toml` on it gave **SIGNOFF PASS**, 29 passed, with the record compared (21 of 21), and `--release` gave **SIGNOFF PASS** too, under the sign-off configuration whose modes now sit in `signoff/vds.modes.toml` (commit 0dd6964). `make signoff-eco-a` then rebuilt ECO (a) on it with run eco_a2's patch and repair summaries (+18.2 ps routed, 3 cells added and 80 nets routed again in repair, +18.5 ps), passed its own checks and gave **SIGNOFF PASS**, 30 passed, record 22 of 22. `signoff run signoff/vds_eco_a.toml --release` on it gave **SIGNOFF PASS**, 30 passed.
 
 Open:
 - The base on the current RTL and shift constraints (run route6, `runs/route6.rst`). The reserve round of its repair stage changed 1,629 cells in the middle of the core, and its detailed route stopped with DRT-1231 on a scan flop's SI pin and, routed again, ended with 2,848 router violations (537 of them shorts). The routing fix stage that now follows repair (`make fix`) met DRT-1231 again in its first round and ended it at 2,806 violations, so routing the same cells again does not clear them. Room in the middle of the core, or a reserve round held to threshold swaps, are the next trials. Sign-off of the repaired database passes every check but the record (wire length), with 0 judged DRC markers and LVS passing, but it is not recorded, and `make final` stops at the fix stage until the violations are cleared.
-- ECO (a), ECO (b) and the 900 MHz grade have not been signed off on the current RTL and shift constraints. Their figures above are those of release 1.0's runs.
+- ECO (a) and ECO (b) have not been rebuilt on the current RTL and shift constraints, because the base they start from is not closed. Their figures above are those of release 1.0's runs. The 900 MHz grade has been rebuilt (run grade2), and `make views` has not been run on it.
 - Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of exactly 4 wait states for a lone counter read fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off. The locked bench itself passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns of the periods from 1.111 to 1.250 ns (run bench_periods).
 - Release 1.1 is not declared. `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
