@@ -126,10 +126,10 @@ Open:
 - The base on the current RTL and shift constraints (run route6, `runs/route6.rst`). The reserve round of its repair stage changed 1,629 cells in the middle of the core, and its detailed route stopped with DRT-1231 on a scan flop's SI pin and, routed again, ended with 2,848 router violations (537 of them shorts). The routing fix stage that now follows repair (`make fix`) met DRT-1231 again in its first round and ended it at 2,806 violations, so routing the same cells again does not clear them. Room in the middle of the core, or a reserve round held to threshold swaps, are the next trials. Sign-off of the repaired database passes every check but the record (wire length), with 0 judged DRC markers and LVS passing, but it is not recorded, and `make final` stops at the fix stage until the violations are cleared.
 - ECO (a) and ECO (b) have not been rebuilt on the current RTL and shift constraints, because the base they start from is not closed. Their figures above are those of release 1.0's runs. The 900 MHz grade has been rebuilt (run grade2), and `make views` has not been run on it.
 - Sign-off of the 900 MHz grade: **SIGNOFF OPEN**. The locked testbench's check of exactly 4 wait states for a lone counter read fails every run at 1.111 ns, which also stops coverage, mutants, gate simulation, power, IR drop and the throughput figure (`signoff/pending`, rows `vds_900:*`). A copy of the bench that accepts 3 wait states at this clock passed all twelve runs and gave 4.0 ops a cycle, 121.8 mW and 1.48% of drop, but that is a probe, not sign-off. The locked bench itself passes all twelve runs only at 1.239, 1.240 and 1.245 to 1.250 ns of the periods from 1.111 to 1.250 ns (run bench_periods).
-- Release 1.1 is not declared. `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
+- Release 1.1 is not declared. The base on the current RTL is not closed (above). On release 1.0's RTL, `signoff run --release` gives **SIGNOFF PASS** for `vds` and `vds_eco_a` (working build) and for `vds_eco_b` (run clean1's checkout), and `make signoff` of all four levels has run from a clean checkout (run clean1, above). For `vds_900`, `--release` gives SIGNOFF FAIL, 22 passed, with bench, coverage, mutants, gatesim, power, ir and goals failed, because `--release` does not accept the grade's pending rows, which stand on the locked bench's fault. The release waits on that bench.
 - The freeze condition for ECO (b): on run route5's database it routes at -162.3 ps in A and -139.7 ps in S before its own repair, which the reserve does not cover (`signoff/pending`, `eco_slack_reserve`). The revision is signed off after that repair.
 - DRC inside the register-file macros, which have no layout in the kit, and the DRC windows that the deck did not draw.
-- Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`): 30 of 30 and 16 of 20 in control logic are caught, above the bar. Of its five survivors, a test added to `test=registers` (a core reset while a counter read is still in its synchronizer) now catches one. Two change only `rob_word[127:64]` and `c1_q_data` while their valid bits are low, which the interface leaves undefined, so no sound test sees them. Two change no output that we could find (`s_split` held while stage S is empty, which the prover left undecided, and the enable of the counters' clock gate). The default draw that sign-off runs catches 30 of 30 and 20 of 20.
+- Mutants of another draw (`--seed 2`, run with `--only design,bench,mutants,coverage`). On the current RTL and bench it draws other mutants than on release 1.0's: 30 of 30 and 14 of 20 in control logic are caught, above the bar, and six survive, none with a better test yet. One changes only `rob_word[127:64]` while its valid bit is low, and one keeps a queue's data registers enabled. Others hold `s_split` while stage S is empty, force the counters' event flag (`increment[i] != 0`) high or low, and hold `rst` high in test mode at the counter-clear synchronizer. On release 1.0's RTL the same draw left five survivors, and a test added to `test=registers` caught one of them. The default draw that sign-off runs catches every mutant (20 of 20 in control logic on route6's sign-off run).
 
 ## Use
 
