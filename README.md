@@ -137,7 +137,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base and of the 900 MHz grade on their placed databases, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 981 s (16.4 minutes) at commit 7b716be, beside the 900 MHz grade's routing on eight threads. The grade's early sign-off runs on its placed database, because the shift SDC names the scan flops |
+| `make ci` | the test command: bench with mutants and coverage, the four-state reset check on RTL and on the synthesized netlist, the flow through placement, the early sign-off of the base and of the 900 MHz grade on their placed databases, the floorplan and scan check and the scan shift simulation. `.ci/run` runs it three checks at a time; from a clean clone with an empty HOME it passed in 662 s (11.0 minutes) at commit b7976fc on an otherwise idle machine. The grade's early sign-off runs on its placed database, because the shift SDC names the scan flops |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vds/` |
 | `make final` | the clock trees, routing, repair on the routed database with the reserve for the late changes, the routing fix (`make fix`: the nets at each router violation routed again, up to three rounds, failing if any remain), fill and the GDS |
 | `make final-checks` | the floorplan and scan check and the scan shift through all chains on the final database and netlist (part of `make signoff-base`) |
