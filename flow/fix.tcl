@@ -6,8 +6,11 @@ load_stage repair
 # ROUTING FIX ON THE REPAIRED DATABASE
 # Where the repair stage's detailed route ended with violations, the nets that a marker names and the
 # nets of every cell within FIX_REACH_UM of a marker lose their wires and are routed again on their
-# global guides, with every other wire kept. This runs for up to FIX_ROUNDS rounds, and the stage fails
-# if violations remain. A database without violations passes through unchanged.
+# global guides, with every other wire kept. Above FIX_LOCAL_MAX markers, every signal net loses its
+# wires instead and only the clock nets that no marker names keep theirs: on run route6's repaired
+# database, 2,806 markers cleared locally came back as 3,152 after two iterations, and a route that
+# keeps most wires stalled at the same count for 60 iterations. This runs for up to FIX_ROUNDS rounds,
+# and the stage fails if violations remain. A database without violations passes through unchanged.
 set ::env(SLOW_LIBS) $::env(CLOSE_SLOW_LIBS)
 set ::env(FAST_LIBS) $::env(CLOSE_FAST_LIBS)
 set ::clock_tree_built 1
@@ -83,6 +86,32 @@ proc clear_marked_wires {markers nets} {
     return [dict size $cleared]
 }
 
+# Every signal net loses its wires, and the clock nets keep theirs unless a marker names them, so that
+# the clock latencies stay those that the repair stage timed
+proc clear_signal_wires {nets} {
+    set named [dict create]
+    foreach name $nets {
+        dict set named $name 1
+        dict set named [string map {\\ {}} $name] 1
+    }
+    set cleared 0
+    set kept 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $named [$net getName]]} {
+            incr kept
+            continue
+        }
+        destroy_wires $net
+        incr cleared
+    }
+    if {$kept == 0} {
+        fail "no clock net found to keep"
+    }
+    puts $::summary [format "clock nets kept    %6d" $kept]
+    return $cleared
+}
+
 set summary [open $stage_dir/summary.rpt w]
 set report $build_dir/repair/drc.rpt
 if {![file exists $report]} {
@@ -97,7 +126,11 @@ for {set round 1} {1} {incr round} {
         close $summary
         fail "[llength $markers] routing violations left after $::env(FIX_ROUNDS) rounds"
     }
-    puts $summary [format "nets rerouted      %6d" [clear_marked_wires $markers $nets]]
+    if {[llength $markers] > $::env(FIX_LOCAL_MAX)} {
+        puts $summary [format "nets rerouted      %6d (every signal net)" [clear_signal_wires $nets]]
+    } else {
+        puts $summary [format "nets rerouted      %6d" [clear_marked_wires $markers $nets]]
+    }
     route_changed $summary
 }
 save_stage fix

@@ -103,9 +103,10 @@ ROUTED_SLEW_MARGIN_PCT := 5
 # Cells within this reach of a new or resized cell are routed again as well
 ROUTED_REROUTE_REACH_UM := 0.3
 # Routing fix after repair: the cells within this reach of a violation are routed again, for at most
-# this many rounds
+# this many rounds; above this many violations, every signal net is routed again
 FIX_REACH_UM := 1.0
 FIX_ROUNDS := 3
+FIX_LOCAL_MAX := 200
 # Setup slack at SS that stages A and S hold for the late changes: the larger patch cost in each stage
 # (412.4 ps in A and 330.5 ps in S, ECO (b) on run route4's database) and 25 ps for legalisation and routing
 RESERVE_A_PS := 440
