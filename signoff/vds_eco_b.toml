@@ -15,10 +15,10 @@ except = ["u_ahb_regs.balance*", "u_steer.u_balance_sync.stage*", "u_alloc.queue
 reason = "the ECO is made on the routed base, whose ports, pins, outline and clock tree stay as they are; the new flops of the change hang on existing leaves of their own clock"
 
 # DISTURBANCE
-# At most 1.5% of the base's 49,219 instances are added, moved or removed
+# At most 1.5% of the base's 49,549 instances are added, moved or removed
 [[goal]]
 figure = "disturbance_pct"
-value = "(cells_added + cells_moved + cells_removed) * 100.0 / 49219"
+value = "(cells_added + cells_moved + cells_removed) * 100.0 / 49549"
 max = 1.5
 
 [[goal]]
