@@ -163,9 +163,10 @@ class Netlist:
         self.connect()
 
     def rename(self, renames):
-        for old, new in renames.items():
-            for table in (self.masters, self.places, self.status, self.pins, self.directions):
-                table[new] = table.pop(old)
+        for table in (self.masters, self.places, self.status, self.pins, self.directions):
+            moved = {old: table.pop(old) for old in renames if old in table}
+            for old, value in moved.items():
+                table[renames[old]] = value
         self.connect()
 
     def connect(self):
@@ -592,30 +593,92 @@ def main():
         return kind(cells, netlist.masters[instance]) == "box"
 
     # REGISTER CORRESPONDENCE
-    # Synthesis can name a register bit differently in two runs. A register that only one netlist has is
-    # renamed after the base's register with the same next-state signature.
+    # Synthesis can name a register bit differently in two runs, and can give one register's name to
+    # another (the words of an array of registers). A register that only one netlist has, or whose
+    # namesake in the base differs from it in both next state and fanout, is renamed after the base's
+    # register with the same next-state signature. Where the change alters that next state, it is renamed
+    # after the base's register whose outputs reach the same register and port inputs, when exactly one
+    # register on each side reaches that set. A namesake in the way is moved aside and matched in turn.
+    def fanout_boxes(netlist, instance):
+        outputs = [net for pin, net in netlist.pins[instance].items()
+                   if netlist.directions[instance][pin] == "OUTPUT" and net != "-"]
+        seen = set(outputs)
+        stack = list(outputs)
+        reached = set()
+        while stack:
+            net = stack.pop()
+            for load, pin in netlist.loads.get(net, []):
+                load_kind = kind(cells, netlist.masters[load])
+                if load_kind == "box":
+                    if pin not in ("SI", "SE"):
+                        reached.add((load, pin))
+                elif load_kind == "logic":
+                    for output_pin, output_net in netlist.pins[load].items():
+                        if netlist.directions[load][output_pin] == "OUTPUT" and output_net != "-" and output_net not in seen:
+                            seen.add(output_net)
+                            stack.append(output_net)
+        for port, (direction, net) in netlist.ports.items():
+            if direction == "OUTPUT" and net in seen and not port.startswith("scan_out"):
+                reached.add(("", port))
+        return frozenset(reached)
+
+    def unique_by_fanout(netlist, instances):
+        groups = defaultdict(list)
+        for instance in instances:
+            reached = fanout_boxes(netlist, instance)
+            if reached:
+                groups[reached].append(instance)
+        return {reached: members[0] for reached, members in groups.items() if len(members) == 1}
+
+    def next_state(netlist, values, instance):
+        words = values.get(netlist.pins[instance].get("D", "-"))
+        return words.tobytes() if words is not None and trusted(words) else None
+
     def align(netlist):
-        for _ in range(4):
+        for _ in range(6):
             values = simulate(netlist, cells, compiled, 1)
             base_only = [instance for instance in base.masters if is_box(base, instance) and instance not in netlist.masters]
             other_only = [instance for instance in netlist.masters if is_box(netlist, instance) and instance not in base.masters]
-            by_next_state = defaultdict(list)
-            for instance in base_only:
-                words = base_values.get(base.pins[instance].get("D", "-"))
-                if words is not None and trusted(words):
-                    by_next_state[words.tobytes()].append(instance)
-            renames = {}
-            for instance in other_only:
-                words = values.get(netlist.pins[instance].get("D", "-"))
-                if words is None or not trusted(words):
+            misnamed = []
+            for instance in netlist.masters:
+                if not is_box(netlist, instance) or instance not in base.masters:
                     continue
-                matches = [other for other in by_next_state.get(words.tobytes(), []) if other not in renames.values()]
-                if matches:
+                base_state = next_state(base, base_values, instance)
+                state = next_state(netlist, values, instance)
+                if base_state is None or state is None or base_state == state:
+                    continue
+                if fanout_boxes(base, instance) != fanout_boxes(netlist, instance):
+                    misnamed.append(instance)
+            base_pool = base_only + misnamed
+            other_pool = other_only + misnamed
+
+            by_next_state = defaultdict(list)
+            for instance in base_pool:
+                state = next_state(base, base_values, instance)
+                if state is not None:
+                    by_next_state[state].append(instance)
+            renames = {}
+            for instance in other_pool:
+                state = next_state(netlist, values, instance)
+                if state is None:
+                    continue
+                matches = [other for other in by_next_state.get(state, []) if other not in renames.values()]
+                if matches and matches[0] != instance:
                     renames[instance] = matches[0]
+            kind_of_match = "next state"
+            if not renames:
+                base_by_fanout = unique_by_fanout(base, base_pool)
+                for reached, instance in unique_by_fanout(netlist, other_pool).items():
+                    if reached in base_by_fanout and base_by_fanout[reached] != instance:
+                        renames[instance] = base_by_fanout[reached]
+                kind_of_match = "fanout"
             if not renames:
                 return values
+            for target in list(renames.values()):
+                if target in netlist.masters and target not in renames:
+                    renames[target] = f"{target}__unaligned"
             netlist.rename(renames)
-            print(f"registers renamed after the base: {len(renames)}")
+            print(f"registers renamed after the base by {kind_of_match}: {len(renames)}")
         return simulate(netlist, cells, compiled, 1)
 
     # Two rounds: where the change shows in few random patterns, the second round spends half of the
@@ -974,7 +1037,7 @@ def main():
     tried = 0
     kept = 0
     for net in new_nets:
-        if remaining == 0 or (arguments.points and not os.environ.get("ECO_CONES_SEARCH")):
+        if remaining == 0:
             break
         words = source_values[net]
         partners = [other for other in by_quiet.get((words & quiet).tobytes(), [])
