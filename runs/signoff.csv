@@ -5,19 +5,19 @@ vds,bench_steady_writes_per_cycle,4
 vds,bench_uops_per_cycle,4
 vds,bench_workload_end_ns,4151.2
 vds,bench_workload_start_ns,401.2
-vds,cell_area_um2,6630.2
+vds,cell_area_um2,6644.22
 vds,core_area_um2,18412.5
 vds,die_area_um2,20578.6
 vds,excepted_endpoints,276
 vds,exceptions,12
-vds,hold_slack_ns,0.003823
+vds,hold_slack_ns,0.001582
 vds,max_delays_ns,1.25
 vds,period_ns,1.25
-vds,power_mw,112.509
-vds,setup_slack_ns,0.018988
-vds,synth_cells,43986
-vds,timed_endpoints,30102
-vds,wire_length_um,430449
+vds,power_mw,112.634
+vds,setup_slack_ns,0.023638
+vds,synth_cells,44088
+vds,timed_endpoints,30106
+vds,wire_length_um,440357
 vds_900,cell_area_um2,6668.95
 vds_900,core_area_um2,18412.5
 vds_900,die_area_um2,20578.6
