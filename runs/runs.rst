@@ -25,7 +25,7 @@ grade0 see note  timing only  -120.0     -14,409    +3.8       n/a        n/a   
 grade1 see note  sign-off     +21.8      0          +4.1       0          0         6,662     grade1.rst (900 MHz grade from synthesis)
 clean1 1008b51   sign-off     +9.9       0          +5.1       0          0         6,656     clean1.rst (make signoff from a clean checkout, base and ECOs)
 clean1 1008b51   sign-off     +21.8      0          +4.1       0          0         6,662     clean1.rst (the same run, restarted: the grade)
-route6 4ee851a   sign-off     +16.4      0          +1.8       0          2,848\*\* 6,644     route6.rst (core reset mend, shift mode with every scan flop clocked; not closed)
+route6 see note  sign-off     +23.6      0          +1.6       0          0         6,644     route6.rst (core reset mend, shift mode with every scan flop clocked, routing fix)
 grade2 6277c8d   sign-off     +15.7      0          +4.7       0          0         6,669     grade2.rst (900 MHz grade on the mended RTL and shift mode)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
@@ -39,10 +39,11 @@ route3 ran 809d6bb's flow with the earlier 1.6 um M8 straps, and 9ab780e's repai
 
 grade0 and grade1 ran at 1.111 ns, with setup on the grade's ``clk``. grade0 timed run route5's final database, rebuilt by ``make final``, with the grade's constraints and the worst-path script of the commit that records it. grade1 ran the flow of that commit in ``build/vds_900``.
 
-\*\* route6's DRC column counts the router's own violations after repair. Sign-off judged 0 DRC markers on that database.
 
 Release 1.0 is commit 02e3f93. Its three revisions are the databases of runs route5, eco_a2 and eco_b3, which that commit's flow rebuilds.
 
 route5 ran the repair and final stages of the commit that records it on route4's routed database. eco_a2 ran the ECO stages of that commit on route5's final database, and eco_b2 and eco_b3 ran those of the commits named on the same database.
 
 clean1 ran ``make signoff`` in a clean clone of its commit. It was stopped in the grade's routing stage and finished with ``make signoff-grade`` in the same checkout. Its first row gives ECO (b)'s figures, at 1.25 ns, and its second the grade's, at 1.111 ns.
+
+route6 ran the flow of 4ee851a from synthesis to the repair stage, and the routing fix stage of 3748feb on the repair stage's database.
