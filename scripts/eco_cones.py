@@ -1043,6 +1043,12 @@ def main():
         partners = [other for other in by_quiet.get((words & quiet).tobytes(), [])
                     if other not in substitutions and base.driver.get(other, ("", None))[0] != ""
                     and not numpy.array_equal(base_values[other], words)]
+        # Only the roots take the new function, and the buffers after a root pass it on, so that the new
+        # driver does not collect the loads of a whole buffer tree
+        partner_set = set(partners)
+        partners = [other for other in partners
+                    if not any(input_net in partner_set for input_pin, input_net in base.pins[base.driver[other][0]].items()
+                               if base.directions[base.driver[other][0]][input_pin] == "INPUT")]
         if not partners:
             continue
         tried += 1
