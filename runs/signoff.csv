@@ -36,20 +36,20 @@ vds_eco_a,bench_steady_writes_per_cycle,4
 vds_eco_a,bench_uops_per_cycle,4
 vds_eco_a,bench_workload_end_ns,4151.2
 vds_eco_a,bench_workload_start_ns,401.2
-vds_eco_a,cell_area_um2,6639.75
+vds_eco_a,cell_area_um2,6653.16
 vds_eco_a,core_area_um2,18412.5
 vds_eco_a,die_area_um2,20578.6
-vds_eco_a,disturbance_pct,0.19911
+vds_eco_a,disturbance_pct,0.199802
 vds_eco_a,excepted_endpoints,276
 vds_eco_a,exceptions,12
-vds_eco_a,hold_slack_ns,0.004717
+vds_eco_a,hold_slack_ns,0.004672
 vds_eco_a,max_delays_ns,1.25
 vds_eco_a,period_ns,1.25
-vds_eco_a,power_mw,112.534
-vds_eco_a,setup_slack_ns,0.018534
-vds_eco_a,synth_cells,44092
-vds_eco_a,timed_endpoints,30102
-vds_eco_a,wire_length_um,431586
+vds_eco_a,power_mw,112.66
+vds_eco_a,setup_slack_ns,0.025442
+vds_eco_a,synth_cells,43848
+vds_eco_a,timed_endpoints,30106
+vds_eco_a,wire_length_um,441537
 vds_eco_b,bench_burst_writes_per_cycle,8
 vds_eco_b,bench_cycles,3497
 vds_eco_b,bench_steady_writes_per_cycle,4
