@@ -379,6 +379,11 @@ foreach flop $new_flops {
         fail "no chain flop on $root for new flop [$flop getName]"
     }
     [$flop findITerm SI] connect [[$best findITerm QN] getNet]
+    # The scan_en port may meet only its input buffer, so a new flop takes the enable net of the flop it
+    # follows, a leaf of the enable's buffer tree
+    set enable [$flop findITerm SE]
+    $enable disconnect
+    $enable connect [[$best findITerm SE] getNet]
     $successor disconnect
     $successor connect [[$flop findITerm QN] getNet]
     set index [chain_index $flop]
