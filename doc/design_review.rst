@@ -26,7 +26,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - A consumer in the same group as its producer reads the producer's destination entry from its previous life and is sent away from it.
      - medium
      - Same-group sources take the older slot's location, chained through the four slots in S.
-     - ``test=cases`` (hand-steered groups) against the reference model, passes; setup at SS after routing and repair is +19.0 ps, sign-off slack passes (run route5)
+     - ``test=cases`` (hand-steered groups) against the reference model, passes; setup at SS after routing and repair is +23.6 ps, sign-off slack passes (run route6)
    * - 4
      - After the scoreboard drains, a pair bank's head row is read at the edge at which it is written.
      - low
@@ -61,17 +61,17 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - Edge pins sit on macro obstructions, so cluster pins on M4 beside a bank column and ROB pins over the pair banks' straps cannot be reached.
      - medium
      - Pins beside a bank column use M6 and ROB pins over the pair banks use M7. The macro straps stop short of the north edge.
-     - ``make check-floorplan`` passes (no pin on a layer that a bank blocks); routed with 0 violations, and sign-off's routing and DRC pass (run route5)
+     - ``make check-floorplan`` passes (no pin on a layer that a bank blocks); routed with 0 violations after the routing fix, and sign-off's routing and DRC pass (run route6)
    * - 11
      - A root at the south centre reaching sinks 170 um away through five buffer levels and a clock gate comes to 320 to 400 ps against the 350 ps limit.
      - medium
      - A trunk on upper layers to the die centre, few clock gates high in the tree, and a trial tree before RTL freeze.
-     - ``make clocks`` on the final database of run route5: 272.5 ps of insertion and 65.9 ps of skew at SS, 207.4 and 54.7 ps at TT, 171.6 and 48.9 ps at FF, passes; sign-off's clocks check passes. The tree is built from the pin, not from a trunk (plan, "Clock plan")
+     - ``make clocks`` on the final database of run route6: 274.8 ps of insertion and 44.4 ps of skew at SS, 208.9 and 38.1 ps at TT, 173.0 and 35.7 ps at FF, passes; sign-off's clocks check passes. The tree is built from the pin, not from a trunk (plan, "Clock plan")
    * - 12
      - Outline, utilisation and size do not follow from the plan's numbers, and ``LOC_ENTRIES`` moves the count by only about 1,100 instances.
      - medium
      - Utilisation is sign-off's ``utilisation_pct`` on the final database. The outline is derived from the placed area and its repair growth, and the first count sets ``LOC_ENTRIES``.
-     - sign-off's ``utilisation_pct`` of 45.9% on the final database of run route5 (49,219 instances) and ``make check-floorplan``, pass; the outline is derived in the plan
+     - sign-off's ``utilisation_pct`` of 46.0% on the final database of run route6 (49,549 instances) and ``make check-floorplan``, pass; the outline is derived in the plan
    * - 13
      - A register number at or above ``LOC_ENTRIES`` reads X from the table and carries it into the free counts.
      - medium
@@ -86,7 +86,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - The base design may freeze with no slack in A and S, and both ECOs lengthen exactly those stages, so they fail setup once the clock tree, macros and pins are frozen.
      - medium
      - Both ECO patches are synthesized and placed as trials before RTL freeze, and base slack in A and S at least equal to their measured increase is a condition of netlist freeze.
-     - run route5: the repair stage holds a reserve in A and S (+407.9 ps and +344.9 ps at SS). Carried into that base, ECO (a) routes at +100.1 ps in A before its repair, so its condition is met (run eco_a2). ECO (b) routes at -161.0 ps in A and -140.5 ps in S, so its condition stays open in ``signoff/pending`` as ``eco_slack_reserve``
+     - run route6: the repair stage holds a reserve in A and S (+409.8 ps and +271.2 ps at SS). Carried into that base, ECO (a) routes at +174.0 ps in A before its repair, so its condition is met (run eco_a3). ECO (b) routes at -123.2 ps in A and -134.0 ps in S (run eco_b4), so its condition stays open in ``signoff/pending`` as ``eco_slack_reserve``
    * - 16
      - A non-split op's 8-bit tag cannot name an entry of a ROB deeper than 256, so two live ops share a tag.
      - high

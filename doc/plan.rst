@@ -129,7 +129,7 @@ Size
 
 The first synthesis (``LOC_ENTRIES`` = 224) maps to 43,998 cells and 6,858 flops. The location table and the pair scoreboard are the two large units, at about 15,800 and 18,400 generic gates. Placement adds buffers for fanout and slew and 2,496 taps and end caps, so the placed database of run place2 holds 43,646 cells, 2,496 taps and 12 macros, 46,154 instances in all.
 
-The clock trees, timing repair and the repair after routing added about 3,000 cells, mostly hold buffers on the bank inputs and scan paths and buffers on ``scan_en``. The final database of run route4 held 46,652 cells, 2,545 taps and end caps and 12 macros, 49,209 instances in all, against the planned 50,000, and the reserve repair of run route5 added 10 hold buffers (49,219 instances). We keep ``LOC_ENTRIES`` at 224.
+The clock trees, timing repair and the repair after routing added about 3,000 cells, mostly hold buffers on the bank inputs and scan paths and buffers on ``scan_en``. The final database of run route4 held 46,652 cells, 2,545 taps and end caps and 12 macros, 49,209 instances in all, against the planned 50,000, and the reserve repair of run route5 added 10 hold buffers (49,219 instances). On the current RTL, run route6 ends with 46,992 cells, 2,545 taps and end caps and 12 macros, 49,549 instances in all. We keep ``LOC_ENTRIES`` at 224.
 
 Floorplan
 ---------
@@ -236,7 +236,7 @@ Utilisation, final database  45.9% (runs route4, route5)
 Netlist freeze
 --------------
 
-Release 1.0's netlist was frozen with the final database of run route5, built from the RTL of RTL freeze. The core reset mend that followed (``runs/route6.rst``) changes the RTL, so ``make final`` now builds a new base, which is frozen in its turn once it is closed. Both late changes start from the base's final database (``build/vds/final/vds_final.odb``).
+Release 1.0's netlist was frozen with the final database of run route5, built from the RTL of RTL freeze. The core reset mend that followed changes the RTL, and the netlist is now frozen with the final database of run route6 (``runs/route6.rst``), which ``make final`` builds. Both late changes start from the base's final database (``build/vds/final/vds_final.odb``).
 
 Each patch's cost is measured the way its ECO is made: the patched RTL is synthesized with the base's script, only the changed logic is carried into a copy of the routed base (below), the new cells are placed beside their fan-in with the rest locked and routed, and the copy is timed at SS on its extracted wires before any repair. The stages are those of ``make worst-paths``: A ends in ``u_alloc``, S in ``u_steer`` and the table, and the A loop starts and ends in A.
 
@@ -254,9 +254,9 @@ Cost of ECO (b)          412.4 ps       4.8 ps         330.5 ps
 
 The cost is that of unsized minimum cells on the frozen wiring, not of the logic itself. ECO (a)'s new term (the reserve compare) runs in parallel with the old admit condition but reaches it through five new cells at minimum drive, and ECO (b)'s selects drive the choice nets' whole fanout.
 
-The repair stage therefore ends with a reserve for the late changes. The registers of A and S carry extra setup uncertainty at their clock pins for one repair by sizing, pin swaps and threshold swaps, so that A is repaired to ``RESERVE_A_PS`` (440 ps) and S to ``RESERVE_S_PS`` (360 ps), the larger cost in each stage plus 25 ps for legalisation and routing. Every other endpoint keeps the stage's 10 ps margin. Run route5 ended at +407.9 ps in A, +411.2 ps in the A loop and +344.9 ps in S, with 2.3% SLVT cells and the block's worst path unchanged at +19.0 ps. Threshold swaps alone could not have held A: with every cell of both cones at SLVT, A reached +370.5 ps at 38.5% SLVT (run route5, first attempt).
+The repair stage therefore ends with a reserve for the late changes. The registers of A and S carry extra setup uncertainty at their clock pins for one repair by sizing, pin swaps and threshold swaps, so that A is repaired to ``RESERVE_A_PS`` (440 ps) and S to ``RESERVE_S_PS`` (360 ps), the larger cost in each stage plus 25 ps for legalisation and routing. Every other endpoint keeps the stage's 10 ps margin. Run route5 ended at +407.9 ps in A, +411.2 ps in the A loop and +344.9 ps in S, with 2.3% SLVT cells and the block's worst path unchanged at +19.0 ps. Threshold swaps alone could not have held A: with every cell of both cones at SLVT, A reached +370.5 ps at 38.5% SLVT (run route5, first attempt). On run route6 the reserve round changed 1,629 cells, and its detailed route, which keeps every other wire, stalled at 2,848 router violations in the middle of the core. The routing fix stage after repair (``flow/fix.tcl``) routes again the nets at each marker, or every signal net on its global guides where more than ``FIX_LOCAL_MAX`` (200) markers remain, which left none on run route6 and moved setup at SS from +16.4 to +23.6 ps.
 
-Both costs were measured again on run route5's database as the ECO stages made each revision (``make worst-paths`` on each ECO's routed database, before its repair):
+Both costs were measured again on the databases of runs route5 and route6 as the ECO stages made each revision (``make worst-paths`` on each ECO's routed database, before its repair):
 
 ======================== ============== ============== ==============
 Worst setup slack at SS  A              A loop         S
@@ -264,9 +264,12 @@ Worst setup slack at SS  A              A loop         S
 Base (run route5)        +407.9 ps      +411.2 ps      +344.9 ps
 ECO (a), routed          +100.1 ps      +100.1 ps      +345.0 ps
 ECO (b), routed          -162.3 ps      +367.5 ps      -139.7 ps
+Base (run route6)        +409.8 ps      +442.0 ps      +271.2 ps
+ECO (a), routed          +174.0 ps      +174.0 ps      +271.1 ps
+ECO (b), routed          -123.2 ps      +260.1 ps      -134.0 ps
 ======================== ============== ============== ==============
 
-ECO (a) now routes with positive slack in every stage, so its condition is met. ECO (b) (run eco_b3) improved by 173 ps in A and 160 ps in S against run route4 but still routes negative, so its condition is not met and stays open in ``signoff/pending``. Its new cells start at minimum drive, and the paths through its selects now run from ``u_steer.s_split[1]`` through 19 to 22 levels. The ECO stage's own repair closes it in two rounds, to +26.9 ps in A and +9.9 ps in S, and the revision is signed off (``runs/eco_b2.rst``).
+ECO (a) routes with positive slack in every stage on both bases, so its condition is met. ECO (b) still routes negative on both, so its condition is not met and stays open in ``signoff/pending``. Its new cells start at minimum drive, and the paths through its selects run from ``u_steer.s_split[1]`` through about 20 levels. The ECO stage's own repair closes it in two rounds, and the revision is signed off (``runs/eco_b2.rst`` on route5, ``runs/eco_b4.rst`` on route6).
 
 Revisions
 ---------
@@ -277,11 +280,12 @@ Revisions
 - ``flow/synth.tcl`` synthesizes the patched RTL as it does the base. This netlist is the one that equivalence compares against.
 - ``scripts/eco_mark.sh`` synthesizes the base's RTL and the patched RTL once more, with the signals named in ``eco/NAME/points`` kept, so that the old and new function of each change point has a net.
 - ``flow/eco_dump.tcl`` writes the connectivity of the base's final database and of the three netlists, and ``scripts/eco_cones.py`` works out the edits. It finds each change point in the base by the signature of its old function on 8,192 input patterns, keeps only nets that read the same registers and that z3 proves equal, and puts the new function in front of it: a select where the change is one new register's choice, an AND or OR with one new term, or else a copy of the marked netlist's cone. Base nets with the same signature and support serve the copies, and buffers are not copied. A copied gate reads an input port after the port's input buffer, and an input that the base leaves unread (``ahb_hwdata[2]`` under ECO (b)) gets a new buffer like the base's. The loads of a point that lead only to another point keep the old function, so chains of points do not grow. Every endpoint that the edits reach is then proved equal to the resynthesized patched netlist with z3, and the script fails otherwise.
-- ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked (a new input buffer beside its port), hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor. It then routes the changed nets and their neighbours.
+- ``flow/eco_patch.tcl`` applies the edits to a copy of the base's final database, removes the dead gates, places each new cell at the mean place of its neighbours with every base cell locked (a new input buffer beside its port), hangs each new flop on the clock net of the nearest flop with the same clock source, and stitches it into the chain of its clock after the nearest flop that has a successor, taking that flop's scan enable net. It then routes the changed nets and their neighbours.
 - ``flow/eco_repair.tcl`` repairs setup at SS by sizing, pin swaps and threshold swaps, and hold at FF in both modes by delay cells, and routes what changed. It estimates the nets it changes from placement, so it runs again on the new extraction, up to ``ECO_REPAIR_ROUNDS`` times, until setup at SS is met.
+- ``flow/fix.tcl`` routes again the nets at any router violation, as for the base.
 - ``flow/final.tcl`` adds fill and writes the GDS, as for the base.
 
-Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,219 instances.
+Each revision is signed off with its own configuration (``signoff/vds_eco_a.toml``, ``signoff/vds_eco_b.toml``). Both include the locked limits and hold ports, pins, pin order, outline and clock tree to the frozen base, with the new flops of ECO (b) listed as the clock tree's only additions. The cells added, moved and removed together are held to 1.5% of the base's 49,549 instances (run route6).
 
 
 900 MHz grade

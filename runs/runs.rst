@@ -28,6 +28,7 @@ clean1 1008b51   sign-off     +21.8      0          +4.1       0          0     
 route6 see note  sign-off     +23.6      0          +1.6       0          0         6,644     route6.rst (core reset mend, shift mode with every scan flop clocked, routing fix)
 grade2 6277c8d   sign-off     +15.7      0          +4.7       0          0         6,669     grade2.rst (900 MHz grade on the mended RTL and shift mode)
 eco_a3 38fc51c   sign-off     +25.4      0          +4.7       0          0         6,653     eco_a3.rst (ECO (a) on route6's database)
+eco_b4 666a82d   sign-off     +10.2      0          +5.1       0          0         6,676     eco_b4.rst (ECO (b) on route6's database)
 ====== ========= ============ ========== ========== ========== ========== ========= ========= ==========================================
 
 route1 ran place2's database through the tree, routing and final scripts before they landed, and sign-off's figures are from that database. place3 ran the flow of 6596711 with the outline of the commit that records it, given on the make command line.
@@ -47,4 +48,4 @@ route5 ran the repair and final stages of the commit that records it on route4's
 
 clean1 ran ``make signoff`` in a clean clone of its commit. It was stopped in the grade's routing stage and finished with ``make signoff-grade`` in the same checkout. Its first row gives ECO (b)'s figures, at 1.25 ns, and its second the grade's, at 1.111 ns.
 
-route6 ran the flow of 4ee851a from synthesis to the repair stage, and the routing fix stage of 3748feb on the repair stage's database. eco_a3 ran the ECO stages of 38fc51c on route6's final database.
+route6 ran the flow of 4ee851a from synthesis to the repair stage, and the routing fix stage of 3748feb on the repair stage's database. eco_a3 ran the ECO stages of 38fc51c on route6's final database, and eco_b4 those of 666a82d.

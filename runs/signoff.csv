@@ -56,17 +56,17 @@ vds_eco_b,bench_steady_writes_per_cycle,4
 vds_eco_b,bench_uops_per_cycle,4
 vds_eco_b,bench_workload_end_ns,4151.2
 vds_eco_b,bench_workload_start_ns,401.2
-vds_eco_b,cell_area_um2,6656.47
+vds_eco_b,cell_area_um2,6676.46
 vds_eco_b,core_area_um2,18412.5
 vds_eco_b,die_area_um2,20578.6
-vds_eco_b,disturbance_pct,0.564823
+vds_eco_b,disturbance_pct,0.655916
 vds_eco_b,excepted_endpoints,280
 vds_eco_b,exceptions,12
-vds_eco_b,hold_slack_ns,0.005051
+vds_eco_b,hold_slack_ns,0.005091
 vds_eco_b,max_delays_ns,1.25
 vds_eco_b,period_ns,1.25
-vds_eco_b,power_mw,112.625
-vds_eco_b,setup_slack_ns,0.009861
-vds_eco_b,synth_cells,44104
-vds_eco_b,timed_endpoints,30118
-vds_eco_b,wire_length_um,435187
+vds_eco_b,power_mw,112.746
+vds_eco_b,setup_slack_ns,0.010213
+vds_eco_b,synth_cells,44084
+vds_eco_b,timed_endpoints,30122
+vds_eco_b,wire_length_um,444564
