@@ -55,4 +55,8 @@ SLVT share (final stage)                    3.4%
 
 Mutants were 30 of 30 and 20 of 20 in control logic, and coverage 100% of lines and 99.3% of branches, with the revision's bench patch. The project's checks on the revision's final database (``make eco-checks-a``) pass: ``make clocks`` (``clk`` 275.1 ps of insertion and 44.4 ps of skew at SS, 209.2 and 38.1 ps at TT, 173.3 and 36.8 ps at FF; ``hclk`` 84.9, 62.9 and 51.3 ps with 3.4 ps of skew), the four-state check on the patched RTL and on the final netlist, the floorplan and scan check, and the scan shift through all 16 chains (615 edges on each clock).
 
-Not run: ``--release`` and ``make views`` on this database.
+``signoff run signoff/vds_eco_a.toml --release`` on the same database compared the record::
+
+    SIGNOFF PASS vds_eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views-all`` built the revision's views from the same database, with the pin table of the base.

@@ -70,4 +70,8 @@ SLVT share (final stage)                    3.5%
 
 Mutants were 30 of 30 and 20 of 20 in control logic, and coverage 100% of lines and 99.3% of branches, with the revision's bench patch. The project's checks on the revision's final database (``make eco-checks-b``) pass: ``make clocks`` (``clk`` 276.1 ps of insertion and 45.7 ps of skew at SS, 210.0 and 39.2 ps at TT, 174.0 and 36.7 ps at FF; ``hclk`` 85.4, 63.4 and 51.7 ps with 3.3 to 3.5 ps of skew), the four-state check on the patched RTL and on the final netlist, the floorplan and scan check, and the scan shift through all 16 chains (616 edges on each clock).
 
-Not run: ``make views`` on this database.
+``signoff run signoff/vds_eco_b.toml --release`` on the same database compared the record::
+
+    SIGNOFF PASS vds_eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views-all`` built the revision's views from the same database, with the pin table of the base.

@@ -55,6 +55,10 @@ Sign-off
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/vds.toml --release`` on the same database compared the record::
+
+    SIGNOFF PASS vds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =============================== ================== ==================
 Figure                          route6             route5
 =============================== ================== ==================
@@ -71,6 +75,8 @@ Utilisation                     46.0%              45.9%
 =============================== ================== ==================
 
 Shift mode times every scan flop, and the worst hold path of both modes is a scan path into a gated register (``u_bank_map.pw_data[41]_reg`` to ``u_pair_sb.w_data[27]_reg/SI``). Mutants were 30 of 30 and 20 of 20 in control logic, coverage 100% of lines and 99.3% of branches. The own checks passed on the same final database (``make clocks four-state four-state-final final-checks worst-paths``): ``clk`` 274.8 / 44.4 ps at SS, 208.9 / 38.1 at TT and 173.0 / 35.7 at FF, ``hclk`` 84.9 / 3.4, 62.9 / 3.4 and 51.3 / 3.4 ps, the four-state reset check on the RTL and the final netlist, and the floorplan and scan check and the scan shift through all 16 chains on the final database and netlist.
+
+``make views-all`` then built the views of the base, both revisions and the grade (runs eco_a3, eco_b4 and grade2) in 1,259 s, with equal pin tables.
 
 Not done
 --------
